@@ -43,7 +43,8 @@ check-scan-vdi_top:
 # BAD INPUTS
 # Each check runs on an input that it must reject, and must reject it for the planted fault:
 # unknown control outputs, a latency over a limit of 11 cycles, an SLVT share of 40% and a
-# scan chain with two scan inputs swapped.
+# scan chain with two scan inputs swapped. Flat timing and the clock tree plant theirs in the
+# routed slice (mk/flat.mk).
 BAD_DIR := $(CHECKS_DIR)/bad
 
 # $(1) name, $(2) command, $(3) line that the failure must print
@@ -68,4 +69,5 @@ check-bad:
 	$(PYTHON) scripts/check_scan.py --level vdi_slice --db $(SCAN_DB_vdi_slice) --out $(BAD_DIR)/scan --netlist-only
 	$(PYTHON) tests/checks/scan_swap_si.py $(BAD_DIR)/scan/vdi_slice.v $(BAD_DIR)/scan/vdi_slice_swapped.v
 	$(call expect_failure,scan,$(PYTHON) scripts/check_scan.py --level vdi_slice --netlist $(BAD_DIR)/scan/vdi_slice_swapped.v --out $(BAD_DIR)/scan/run,^FAIL chain 0: [1-9][0-9]* wrong)
+	$(MAKE) --no-print-directory flat-timing-bad clock-tree-bad
 	@echo "CHECK-BAD PASS: every check rejected its bad input"

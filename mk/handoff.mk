@@ -23,7 +23,9 @@ $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)): handoff-%: final-%
 
 # SIGN-OFF
 # Every level is judged whole, partitions first because the top's levels check needs their
-# runs, and then the project's own checks.
+# runs, and then the project's own checks. The clock tree is measured in the same order,
+# because the top's table adds each partition's own insertion delay, and flat timing reads
+# every level's netlist and extraction at once.
 .PHONY: signoff
 signoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level))
 	status=0; \
@@ -33,5 +35,7 @@ signoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level))
 	$(MAKE) --no-print-directory checks check-bad check-floorplan check-floorplan-bad || status=1; \
 	for level in $(HANDOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory check-spares BLOCK=$$level SPARES_STAGE=6_final || status=1; \
+	  $(MAKE) --no-print-directory clock-tree LEVEL=$$level || status=1; \
 	done; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	exit $$status

@@ -420,6 +420,26 @@ if {$level eq "vdi_top"} {
   result [expr {$wires == 0}] "no signal wire in the keep-out ($wires shapes)"
   result [expr {$supply == 0}] "no supply shape in the keep-out ($supply shapes)"
 
+  # Slice ports east of the keep-out, so that the band's lanes carry wires past it only
+  foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set west_most ""
+    foreach iterm [$inst getITerms] {
+      lassign [$iterm getAvgXY] has_shape pin_x
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || !$has_shape} {
+        continue
+      }
+      if {$west_most eq "" || $pin_x < $west_most} {
+        set west_most $pin_x
+      }
+    }
+    result [expr {$west_most ne "" && $west_most >= $urx}] \
+      [format "%s ports east of the keep-out (westmost %.2f, keep-out ends %.2f)" $name [um [expr {$west_most eq "" ? 0 : $west_most}]] [um $urx]]
+  }
+
   # Pins
   check_pins lane_* west
   check_pins clk west

@@ -358,7 +358,8 @@ set untouched {}
 foreach spot $spots {
   lassign $spot llx lly urx ury lower_orient upper_orient
   set name spare_${set_index}
-  set tie_net [odb::dbNet_create $block ${name}_tie]
+  # A net named like the tie cell breaks every Verilog reader of the netlist.
+  set tie_net [odb::dbNet_create $block ${name}_low]
   set flops {}
   set gates {}
   set tie ""

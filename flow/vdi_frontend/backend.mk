@@ -11,9 +11,14 @@ export FLOW_SDC = constraints/vdi_frontend_func.sdc
 # sign-off read 9 ps less than the flow's repair left (+3 ps at a register-file input after
 # repair to 12). The flow repairs hold to 18 ps over the SDC's own uncertainty.
 export HOLD_SLACK_MARGIN = 18
-# The slice's setup read 18 ps worse at sign-off, on the extracted layout, than at global
-# routing, so the repairs after the tree and after global routing aim 20 ps over the SDC. The
-# floorplan's own repair reads SETUP_SLACK_MARGIN too, so the hooks set it only for their stage.
-export BACKEND_SETUP_MARGIN = 20
+# Setup read 18 ps (slice_route_r7) and 26 ps (frontend_route_r13, at a register-file output)
+# worse at sign-off, on the extracted layout, than at global routing, so the repairs after the
+# tree and after global routing aim 30 ps over the SDC. The floorplan's own repair reads
+# SETUP_SLACK_MARGIN too, so the hooks set it only for their stage.
+export BACKEND_SETUP_MARGIN = 30
+# Extraction after routing put one front-end net 2% over its pin's capacitance limit
+# (frontend_route_r13), so the repair after global routing keeps 10% in hand.
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = flow/common/route_margin.tcl
 export SKIP_REPORT_METRICS = 1

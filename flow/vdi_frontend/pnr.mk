@@ -20,5 +20,10 @@ export POST_GLOBAL_PLACE_TCL = scripts/scan_stitch.tcl
 export SCAN_CHAINS = {scan_in scan_out clk}
 export SCAN_ORDER = rows
 
+# SPARE CELLS
+# Spare sets on a grid of at most 22 um, spliced into the scan chains, ahead of detailed
+# placement; the script legalizes them with the rest.
+export PRE_DETAIL_PLACE_TCL = flow/common/spares.tcl
+
 # PICTURE
 export IMAGE_GROUPS = {g_bank?\[0?\]*} {g_bank?\[1?\]*} {g_bank?\[2?\]*} {g_bank?\[3?\]*} {u_region*} {u_combiner*} {g_output*}

@@ -1,23 +1,15 @@
 # PORTS
-# Every port stands on the south edge between the two macro stacks. The scan input takes the
-# west end and the scan output the east end, where the chain starts and ends.
+# Every port stands on the south edge east of local x 53 um. At the top the western slices stand
+# over the keep-out up to about 52 um from their west edge, and ports there drew every wire into
+# the two 10 um lanes beside it (14,826 global-route overflows in top_place_r6). The register
+# files end 16 um above the south edge, so the ports may also pass under the eastern stack. At
+# one M5 track apart, neighbouring pins' vias shorted (slice_route_r9), so they stand two apart.
+# The scan input takes the west end and the scan output the east end, where the chain starts
+# and ends.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set west 0
-set east [expr {double([[$block getDieArea] xMax]) / $dbu}]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        if {$center < $east / 2} {
-            set west [expr {max($west, double([$box xMax]) / $dbu)}]
-        } else {
-            set east [expr {min($east, double([$box xMin]) / $dbu)}]
-        }
-    }
-}
-set west [expr {$west + 2.0}]
-set east [expr {$east - 2.0}]
+set west 53.0
+set east [expr {double([[$block getDieArea] xMax]) / $dbu - 2.0}]
 
 set names {}
 foreach bterm [$block getBTerms] {

@@ -16,9 +16,15 @@ export MAX_ROUTING_LAYER = M6
 export PRE_IO_PLACEMENT_TCL = flow/vdi_slice/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_TCL = scripts/scan_stitch.tcl
 export SCAN_CHAINS = {scan_in scan_out clk}
 export SCAN_ORDER = columns
+
+# SPARE CELLS
+# Spare sets on a grid of at most 22 um, spliced into the scan chains, ahead of detailed
+# placement; the script legalizes them with the rest.
+export PRE_DETAIL_PLACE_TCL = flow/common/spares.tcl
 
 # PICTURE
 export IMAGE_GROUPS = {u_bank0?*} {u_bank1?*} {u_bank2?*} {u_bank3?*} {u_arbiter?*}

@@ -26,7 +26,7 @@ proc remove_set {index} {
       $inst setDoNotTouch 0
     }
   }
-  set tie_net [$block findNet spare_${index}_tie]
+  set tie_net [$block findNet spare_${index}_low]
   if {$tie_net ne "NULL"} {
     $tie_net setDoNotTouch 0
   }
