@@ -11,11 +11,13 @@ SHELL := /usr/bin/env bash
 PARTITIONS := vdi_slice vdi_frontend
 FLOW_BLOCKS := $(PARTITIONS)
 ALL_GOALS :=
-STAGES := synth floorplan place cts route final
+STAGES := synth floorplan place cts route final eco
 # The views for the top come from the finished block, with its tree and extracted parasitics.
-ABSTRACT_STAGE ?= final
+ABSTRACT_STAGE ?= eco
 
 results = build/$(1)/results/asap7/$(1)/base
+# The signed-off database is the one after the closing repair on the routed block.
+final_results = build/$(1)/results/asap7/$(1)/eco
 stamp = build/$(1)/stamps/$(2)
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command line. DFFHQx4 has
@@ -39,9 +41,11 @@ view_scripts = flow/common/abstract.tcl flow/common/report.tcl flow/common/image
 # so a change to them leaves the floorplan and the placement as they are.
 shared_scripts = $(wildcard flow/common/*.tcl scripts/*.tcl)
 named_in = $(foreach file,$(shared_scripts),$(if $(shell grep -lsF '$(file)' $(1)),$(file)))
-backend_files = $(wildcard flow/$(1)/backend.mk) $(call named_in,$(wildcard flow/$(1)/backend.mk))
+backend_named = $(foreach file,$(shared_scripts) $(wildcard flow/$(1)/*.tcl),\
+  $(if $(shell grep -lsF '$(file)' flow/$(1)/backend.mk),$(file)))
+backend_files = $(wildcard flow/$(1)/backend.mk) $(call backend_named,$(1))
 placement_makefiles = $(filter-out flow/$(1)/backend.mk,$(wildcard flow/$(1)/*.mk))
-flow_files = $(filter-out $(view_scripts),\
+flow_files = $(filter-out $(view_scripts) $(filter flow/$(1)/%,$(call backend_named,$(1))),\
   $(wildcard flow/$(1)/*.tcl) $(call placement_makefiles,$(1)) $(call named_in,$(call placement_makefiles,$(1))))
 
 inputs_synth = $(call rtl_files,$(1)) flow/$(1)/config.mk constraints/$(1)_func.sdc
@@ -50,6 +54,7 @@ inputs_place = $(inputs_floorplan)
 inputs_cts = $(call backend_files,$(1)) constraints/$(1)_func.sdc
 inputs_route = $(inputs_cts)
 inputs_final = $(inputs_cts)
+inputs_eco = $(inputs_cts) flow/common/eco.tcl
 inputs_abstract = flow/common/abstract.tcl constraints/$(1)_func.sdc
 
 result_synth = $(call results,$(1))/1_synth.odb
@@ -58,14 +63,16 @@ result_place = $(call results,$(1))/3_place.odb
 result_cts = $(call results,$(1))/4_cts.odb
 result_route = $(call results,$(1))/5_route.odb
 result_final = $(call results,$(1))/6_final.odb
+result_eco = $(call final_results,$(1))/6_final.odb
 result_abstract = build/$(1)/abstract/$(1).lef
 
-after_synth = floorplan place cts route final abstract
-after_floorplan = place cts route final abstract
-after_place = cts route final abstract
-after_cts = route final
-after_route = final
-after_final =
+after_synth = floorplan place cts route final eco abstract
+after_floorplan = place cts route final eco abstract
+after_place = cts route final eco abstract
+after_cts = route final eco abstract
+after_route = final eco abstract
+after_final = eco abstract
+after_eco = abstract
 after_abstract =
 
 # STAGE COMMANDS
@@ -76,13 +83,25 @@ command_cts = $(call orfs,$(1)) do-cts
 command_route = $(call orfs,$(1)) do-route
 command_final = $(call orfs,$(1)) do-finish do-gds
 
+# CLOSING REPAIR
+# Slew, capacitance, setup and hold are repaired on the routed block with its own extraction,
+# only the changed nets are routed again, and the result is finished as the flow variant eco.
+command_eco = rm -rf $(call final_results,$(1)) && mkdir -p $(call final_results,$(1)) && \
+  $(call orfs,$(1)) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+  ECO_RESULTS_DIR=$(call final_results,$(1)) && \
+  $(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
+
 # The Liberty views are written in one session a corner, because with several corners loaded
 # every view gets the slow corner's clock-to-output.
 source_of_place = 3_place
 source_of_final = 6_final
+source_of_eco = 6_final
+variant_of_place = base
+variant_of_final = base
+variant_of_eco = eco
 command_abstract = mkdir -p build/$(1)/abstract && \
   $(foreach corner,slow fast typ,$(call orfs,$(1)) run RUN_SCRIPT=flow/common/abstract.tcl \
-  RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) \
+  RUN_LOG_NAME_STEM=abstract_$(corner) ABSTRACT_CORNER=$(corner) FLOW_VARIANT=$(variant_of_$(ABSTRACT_STAGE)) \
   ABSTRACT_SOURCE=$(source_of_$(ABSTRACT_STAGE)) ABSTRACT_DIR=build/$(1)/abstract &&) true
 
 # STAMPS
@@ -117,6 +136,7 @@ $(foreach block,$(FLOW_BLOCKS),\
   $(eval $(call stage_rule,$(block),cts,place))\
   $(eval $(call stage_rule,$(block),route,cts))\
   $(eval $(call stage_rule,$(block),final,route))\
+  $(eval $(call stage_rule,$(block),eco,final))\
   $(eval $(call stage_rule,$(block),abstract,$(ABSTRACT_STAGE))))
 
 # GOALS

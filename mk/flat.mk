@@ -38,11 +38,11 @@ FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 FLAT_SLICES ?= u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_FRONTEND ?= u_frontend
-FLAT_NETLISTS ?= $(call results,vdi_top)/6_final.v $(call results,vdi_slice)/6_final.v \
-  $(call results,vdi_frontend)/6_final.v
-FLAT_PARASITICS ?= .=$(call results,vdi_top)/6_final.spef \
-  $(foreach slice,$(FLAT_SLICES),$(slice)=$(call results,vdi_slice)/6_final.spef) \
-  $(FLAT_FRONTEND)=$(call results,vdi_frontend)/6_final.spef
+FLAT_NETLISTS ?= $(call final_results,vdi_top)/6_final.v $(call final_results,vdi_slice)/6_final.v \
+  $(call final_results,vdi_frontend)/6_final.v
+FLAT_PARASITICS ?= .=$(call final_results,vdi_top)/6_final.spef \
+  $(foreach slice,$(FLAT_SLICES),$(slice)=$(call final_results,vdi_slice)/6_final.spef) \
+  $(FLAT_FRONTEND)=$(call final_results,vdi_frontend)/6_final.spef
 FLAT_SDC ?= constraints/$(FLAT_TOP)_MODE.sdc
 
 # $(1) output folder, $(2) top module, $(3) mode, $(4) corner, $(5) netlists, $(6) parasitics, $(7) SDC
@@ -76,7 +76,7 @@ flat-timing: flat-liberty
 # plants one fault, and the run must fail for that fault: an extraction that is missing, one
 # without the clock nets, a shift clock of 400 ps and a shift SDC without its output delays.
 FLAT_BAD_DIR := $(FLAT_DIR)/bad
-FLAT_BAD_SOURCE ?= $(call results,vdi_slice)
+FLAT_BAD_SOURCE ?= $(call final_results,vdi_slice)
 flat_bad_netlist = $(FLAT_BAD_SOURCE)/6_final.v
 flat_bad_spef = $(FLAT_BAD_SOURCE)/6_final.spef
 flat_bad_sdc = constraints/vdi_slice_shift.sdc
@@ -120,8 +120,8 @@ CLOCK_SKEW_LIMIT ?=
 CLOCK_MODES ?= func shift
 CLOCK_CORNERS ?= SS FF
 CLOCK_OPENROAD = openroad -threads 3 -no_init -no_splash -exit
-CLOCK_DB ?= $(call results,$(LEVEL))/6_final.odb
-CLOCK_SPEF ?= $(call results,$(LEVEL))/6_final.spef
+CLOCK_DB ?= $(call final_results,$(LEVEL))/6_final.odb
+CLOCK_SPEF ?= $(call final_results,$(LEVEL))/6_final.spef
 CLOCK_SDC ?= constraints/$(LEVEL)_MODE.sdc
 CLOCK_CLOCKS ?= $(if $(filter vdi_top,$(LEVEL)),clk reg_clk,clk)
 
@@ -166,7 +166,7 @@ clock-tree: flat-liberty
 # capacitance, as if its sinks had moved onto a long wire, and the run must fail on skew. A
 # missing extraction must fail too.
 CLOCK_BAD_DIR := $(CLOCK_DIR)/bad
-CLOCK_BAD_SOURCE ?= $(call results,vdi_slice)
+CLOCK_BAD_SOURCE ?= $(call final_results,vdi_slice)
 CLOCK_BAD_LIMIT ?= 150
 
 clock-tree-bad: LEVEL = vdi_slice

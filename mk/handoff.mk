@@ -5,15 +5,15 @@
 HANDOFF_DIR := build/handoff/rev_a
 HANDOFF_LEVELS := $(PARTITIONS) vdi_top
 
-handoff_views = $(call results,$(1))/6_final.gds $(call results,$(1))/6_final.v \
-  $(call results,$(1))/6_final.spef $(call results,$(1))/6_final.sdc \
+handoff_views = $(call final_results,$(1))/6_final.gds $(call final_results,$(1))/6_final.v \
+  $(call final_results,$(1))/6_final.spef $(call final_results,$(1))/6_final.sdc \
   build/$(1)/abstract/$(1).lef $(foreach corner,slow fast typ,build/$(1)/abstract/$(1)_$(corner).lib)
 
 .PHONY: handoff $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 
-$(foreach level,$(HANDOFF_LEVELS),handoff-$(level)): handoff-%: final-% 
-	$(MAKE) --no-print-directory abstract-$* ABSTRACT_STAGE=final
+$(foreach level,$(HANDOFF_LEVELS),handoff-$(level)): handoff-%: eco-%
+	$(MAKE) --no-print-directory abstract-$*
 	mkdir -p $(HANDOFF_DIR)/$*
 	for view in $(call handoff_views,$*); do \
 	  test -s $$view || { echo "handoff: $$view is missing"; exit 1; }; \
@@ -27,14 +27,14 @@ $(foreach level,$(HANDOFF_LEVELS),handoff-$(level)): handoff-%: final-%
 # because the top's table adds each partition's own insertion delay, and flat timing reads
 # every level's netlist and extraction at once.
 .PHONY: signoff
-signoff: $(foreach level,$(HANDOFF_LEVELS),final-$(level))
+signoff: $(foreach level,$(HANDOFF_LEVELS),eco-$(level))
 	status=0; \
 	for level in $(HANDOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks check-bad check-floorplan check-floorplan-bad || status=1; \
 	for level in $(HANDOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory check-spares BLOCK=$$level SPARES_STAGE=6_final || status=1; \
+	  $(MAKE) --no-print-directory check-spares BLOCK=$$level SPARES_DB=$(call final_results,$$level)/6_final.odb || status=1; \
 	  $(MAKE) --no-print-directory clock-tree LEVEL=$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \

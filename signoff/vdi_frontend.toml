@@ -3,8 +3,8 @@ design = "designs/vdi_frontend.json"
 
 [files]
 synth = "build/vdi_frontend/results/asap7/vdi_frontend/base/1_2_yosys.v"
-odb = "build/vdi_frontend/results/asap7/vdi_frontend/base/6_final.odb"
-gds = "build/vdi_frontend/results/asap7/vdi_frontend/base/6_final.gds"
+odb = "build/vdi_frontend/results/asap7/vdi_frontend/eco/6_final.odb"
+gds = "build/vdi_frontend/results/asap7/vdi_frontend/eco/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

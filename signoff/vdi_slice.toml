@@ -3,8 +3,8 @@ design = "designs/vdi_slice.json"
 
 [files]
 synth = "build/vdi_slice/results/asap7/vdi_slice/base/1_2_yosys.v"
-odb = "build/vdi_slice/results/asap7/vdi_slice/base/6_final.odb"
-gds = "build/vdi_slice/results/asap7/vdi_slice/base/6_final.gds"
+odb = "build/vdi_slice/results/asap7/vdi_slice/eco/6_final.odb"
+gds = "build/vdi_slice/results/asap7/vdi_slice/eco/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -3,13 +3,13 @@ design = "designs/vdi_top.json"
 patience = 3
 
 [vars]
-results = "build/vdi_top/results/asap7/vdi_top/base"
+results = "build/vdi_top/results/asap7/vdi_top/eco"
 layout = "6_final"
 slice_views = "build/vdi_slice/abstract"
 frontend_views = "build/vdi_frontend/abstract"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "build/vdi_top/results/asap7/vdi_top/base/1_2_yosys.v"
 odb = "$results/$layout.odb"
 gds = "$results/6_final.gds"
 
@@ -17,13 +17,13 @@ gds = "$results/6_final.gds"
 [[macro]]
 name = "vdi_slice"
 lef = "$slice_views/vdi_slice.lef"
-gds = "build/vdi_slice/results/asap7/vdi_slice/base/6_final.gds"
+gds = "build/vdi_slice/results/asap7/vdi_slice/eco/6_final.gds"
 lib = { slow = "$slice_views/vdi_slice_slow.lib", typical = "$slice_views/vdi_slice_typ.lib", fast = "$slice_views/vdi_slice_fast.lib" }
 
 [[macro]]
 name = "vdi_frontend"
 lef = "$frontend_views/vdi_frontend.lef"
-gds = "build/vdi_frontend/results/asap7/vdi_frontend/base/6_final.gds"
+gds = "build/vdi_frontend/results/asap7/vdi_frontend/eco/6_final.gds"
 lib = { slow = "$frontend_views/vdi_frontend_slow.lib", typical = "$frontend_views/vdi_frontend_typ.lib", fast = "$frontend_views/vdi_frontend_fast.lib" }
 
 # MEMORIES INSIDE THE PARTITIONS

@@ -42,11 +42,11 @@ export PDN_TCL = flow/vdi_top/pdn.tcl
 # lands in, not of the die.
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = flow/vdi_top/scan_chains.tcl
+# Spare sets go in ahead of detailed placement, two of them beside the register block (u_regs).
+export PRE_DETAIL_PLACE_TCL = flow/common/spares.tcl
 export POST_DETAIL_PLACE_TCL = flow/vdi_top/place_repair.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_REPORT_METRICS = 1
 
-# FINISHING
-# Not yet run: the top has been taken to detailed placement only.
-export PRE_FINAL_REPORT_TCL = flow/vdi_top/final_rc.tcl
+include flow/vdi_top/backend.mk

@@ -42,12 +42,15 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# Rows are split around the keep-out, so no tap, endcap or filler lands there. cut_rows sees
-# only macros, not placement blockages.
+# Rows are split around the keep-out over the band's whole height, so no tap, endcap, filler or
+# cell lands in the keep-out or in the lanes beside it, whose tracks are left to the wires that
+# pass. cut_rows sees only macros, not placement blockages.
 lassign $keepout_box keepout_llx keepout_lly keepout_urx keepout_ury
+set band_south [expr {round($top_outline(band_south) * $dbu)}]
+set band_north [expr {round($top_outline(band_north) * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_lly || [$box yMin] >= $keepout_ury} {
+  if {[$box yMax] <= $band_south || [$box yMin] >= $band_north} {
     continue
   }
   if {[$box xMax] <= $keepout_llx || [$box xMin] >= $keepout_urx} {

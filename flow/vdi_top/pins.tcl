@@ -25,20 +25,23 @@ proc place_edge {pins edge low high} {
   if {$step < 2 * $::track_pitch} {
     error "[llength $pins] pins do not fit on the $edge edge between $low and $high"
   }
-  set die_width $::top_outline(die_width)
-  set die_height $::top_outline(die_height)
+  # A pin is centred on its location, so it stands half its depth inside the edge. Centred on the
+  # edge, every pin stuck 0.2 um out of the die (GRT-0036).
+  set inset [expr {$::pin_depth / 2}]
+  set east_x [expr {$::top_outline(die_width) - $inset}]
+  set north_y [expr {$::top_outline(die_height) - $inset}]
   set position $low
   foreach pin $pins {
     set along [on_track $position]
     switch $edge {
       west {
-        place_pin -pin_name $pin -layer M4 -location [list 0 $along] -pin_size [list $::pin_depth 0.024]
+        place_pin -pin_name $pin -layer M4 -location [list $inset $along] -pin_size [list $::pin_depth 0.024]
       }
       east {
-        place_pin -pin_name $pin -layer M4 -location [list $die_width $along] -pin_size [list $::pin_depth 0.024]
+        place_pin -pin_name $pin -layer M4 -location [list $east_x $along] -pin_size [list $::pin_depth 0.024]
       }
       north {
-        place_pin -pin_name $pin -layer M5 -location [list $along $die_height] -pin_size [list 0.024 $::pin_depth]
+        place_pin -pin_name $pin -layer M5 -location [list $along $north_y] -pin_size [list 0.024 $::pin_depth]
       }
     }
     set position [expr {$position + $step}]

@@ -38,6 +38,8 @@ module vdi_drain (
 
   localparam int BEAT_WIDTH = 144;   // {tuser, tdata}
   localparam int DEPTH = 3;
+  localparam int GATE_GROUPS = 4;     // clock gates per result-buffer entry
+  localparam int GROUP_WIDTH = BEAT_WIDTH / GATE_GROUPS;
 
   // DRAIN POINTER COPY
   // Until the tracker echoes the generation of the latest start, its pointer
@@ -169,7 +171,7 @@ module vdi_drain (
   logic                  shifted_valid [DEPTH];
   logic                  entry_push [DEPTH];
   logic                  entry_load [DEPTH];
-  logic                  entry_clk [DEPTH];
+  logic [GATE_GROUPS-1:0] entry_clk [DEPTH];
   logic                  entry_last [DEPTH];
 
   assign capture_beat = {capture_tag, capture_data};
@@ -210,40 +212,39 @@ module vdi_drain (
   end
 
   logic [BEAT_WIDTH-1:0] head_beat;
-  logic [BEAT_WIDTH-1:0] middle_beat;
-  logic [BEAT_WIDTH-1:0] tail_beat;
 
-  vdi_clock_gate u_head_gate (
-    .clk      (clk),
-    .enable   (entry_load[0]),
-    .scan_en  (scan_en),
-    .gated_clk(entry_clk[0])
-  );
-
-  vdi_clock_gate u_middle_gate (
-    .clk      (clk),
-    .enable   (entry_load[1]),
-    .scan_en  (scan_en),
-    .gated_clk(entry_clk[1])
-  );
-
-  vdi_clock_gate u_tail_gate (
-    .clk      (clk),
-    .enable   (entry_load[2]),
-    .scan_en  (scan_en),
-    .gated_clk(entry_clk[2])
-  );
-
-  always_ff @(posedge entry_clk[0]) begin
-    head_beat <= entry_push[0] ? capture_beat : middle_beat;
+  // Each entry is gated in four groups. Behind one gate, 144 registers put the gate about
+  // 170 ps ahead of them in the tree, which the path from res_tready to its enable could not
+  // afford.
+  for (genvar j = 0; j < DEPTH; j++) begin : g_entry
+    for (genvar g = 0; g < GATE_GROUPS; g++) begin : g_group
+      vdi_clock_gate u_gate (
+        .clk      (clk),
+        .enable   (entry_load[j]),
+        .scan_en  (scan_en),
+        .gated_clk(entry_clk[j][g])
+      );
+    end
   end
 
-  always_ff @(posedge entry_clk[1]) begin
-    middle_beat <= entry_push[1] ? capture_beat : tail_beat;
-  end
+  for (genvar g = 0; g < GATE_GROUPS; g++) begin : g_beat
+    logic [GROUP_WIDTH-1:0] head;
+    logic [GROUP_WIDTH-1:0] middle;
+    logic [GROUP_WIDTH-1:0] tail;
 
-  always_ff @(posedge entry_clk[2]) begin
-    tail_beat <= capture_beat;
+    always_ff @(posedge entry_clk[0][g]) begin
+      head <= entry_push[0] ? capture_beat[g*GROUP_WIDTH +: GROUP_WIDTH] : middle;
+    end
+
+    always_ff @(posedge entry_clk[1][g]) begin
+      middle <= entry_push[1] ? capture_beat[g*GROUP_WIDTH +: GROUP_WIDTH] : tail;
+    end
+
+    always_ff @(posedge entry_clk[2][g]) begin
+      tail <= capture_beat[g*GROUP_WIDTH +: GROUP_WIDTH];
+    end
+
+    assign head_beat[g*GROUP_WIDTH +: GROUP_WIDTH] = head;
   end
 
   assign res_tvalid = entry_valid[0];

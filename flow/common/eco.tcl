@@ -1,0 +1,104 @@
+# SESSION
+# The routed block with the flow's own extraction at both corners. The SDC is read again with
+# the tree in place, so that the port delays count from the registers' mean clock arrival.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+
+set block [ord::get_db_block]
+set eco_dir $::env(ECO_RESULTS_DIR)
+file mkdir $eco_dir
+
+proc report_state {title} {
+    set setup [sta::format_time [sta::worst_slack_cmd max] 3]
+    set hold [sta::format_time [sta::worst_slack_cmd min] 3]
+    set capacitance [sta::max_capacitance_violation_count]
+    set slew [sta::max_slew_violation_count]
+    utl::info FLW 960 [format "%s: setup %.1f ps, hold %.1f ps, %d capacitance and %d slew violations" \
+        $title $setup $hold $capacitance $slew]
+}
+report_state "routed block"
+
+# SNAPSHOT
+# Every instance's master and place before the repair, so that only new and resized cells
+# are legalized and only their nets are routed again.
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# REPAIR
+# The margins are those of the repair after global routing. Nets that the repair makes or
+# changes are estimated from placement until they are routed.
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# LEGALIZE NEW AND RESIZED CELLS
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]
+        && [lsearch -exact $changed $inst] < 0} {
+        lappend changed $inst
+    }
+}
+
+# REROUTE
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 961 "[llength $changed] cells new, resized or moved; [dict size $nets] nets routed again."
+global_route -end_incremental
+set route_args {}
+foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        lappend route_args $flag $::env($variable)
+    }
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
+
+# FINISH
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+estimate_parasitics -placement
+report_state "after the repair, placement estimate for new nets"
+write_db $eco_dir/6_1_fill.odb
+write_sdc $eco_dir/6_1_fill.sdc
