@@ -54,7 +54,7 @@ inputs_place = $(inputs_floorplan)
 inputs_cts = $(call backend_files,$(1)) constraints/$(1)_func.sdc
 inputs_route = $(inputs_cts)
 inputs_final = $(inputs_cts)
-inputs_eco = $(inputs_cts) flow/common/eco.tcl
+inputs_eco = $(inputs_cts) flow/common/eco.tcl Makefile
 inputs_abstract = flow/common/abstract.tcl constraints/$(1)_func.sdc
 
 result_synth = $(call results,$(1))/1_synth.odb
@@ -86,9 +86,13 @@ command_final = $(call orfs,$(1)) do-finish do-gds
 # CLOSING REPAIR
 # Slew, capacitance, setup and hold are repaired on the routed block with its own extraction,
 # only the changed nets are routed again, and the result is finished as the flow variant eco.
+# That extraction read as sign-off did, so setup and hold keep only 5 ps in hand.
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN := 5
 command_eco = rm -rf $(call final_results,$(1)) && mkdir -p $(call final_results,$(1)) && \
   $(call orfs,$(1)) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
-  ECO_RESULTS_DIR=$(call final_results,$(1)) && \
+  ECO_RESULTS_DIR=$(call final_results,$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
   $(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 
 # The Liberty views are written in one session a corner, because with several corners loaded

@@ -197,18 +197,23 @@ a check has run, and what it gave, is kept in the run records and not here.
        overflows (M6 and M4) gathered in the two 10 um lanes beside the
        keep-out, on ``drn_data`` and ``inc*_entry``.
      - serious
-     - Open. The front end's pins now face the two lanes. The slice's ports
-       must move east of the keep-out's halo (local x of 53 um or more),
-       and the lanes carry about 300 nets each against about 480 tracks.
-     - global route of ``vdi_top`` (not yet run on the moved pins)
+     - Fixed. The front end's pins face the two lanes, and the slice's ports
+       stand east of the keep-out's halo (local x 53 um and on). The trial
+       on these pins still overflowed by 25,442 (``top_grt_r9``), because
+       the top's own cells filled the lanes and took their M2 tracks and pin
+       access. The rows are now cut over the band's whole height beside the
+       keep-out, and the trial routed with no overflow (``top_grt_r10``).
+     - global route of ``vdi_top`` (``top_grt_r10``), floorplan check item
+       "ports east of the keep-out"
    * - R3-4
      - Found by the spare-cell stage. The top's own logic is spread over the
        west strip, the band and two channels, and a 25 um reach needs a set
        about every 21 um there, which takes 4.5% of the top's cell area
        against about 2%.
      - minor
-     - Open. The two spare targets conflict at the top. The partitions meet
-       both (slice 2.1%, front end 2.0%).
+     - Open. The two spare targets conflict at the top (4.64% in the placed
+       top of ``top_place_r10``). The partitions meet both (slice 2.29%,
+       front end 2.28%, placed by the flow's own stage).
      - spare-cell check
    * - R3-5
      - Found by ``test=quiet_lane``. The first fix of R3-1 kept each lane's
@@ -219,3 +224,19 @@ a check has run, and what it gave, is kept in the run records and not here.
      - The newest tag is dropped once its position has drained, so it stays
        within the window of B.
      - ``test=quiet_lane``
+   * - R3-6
+     - Found by the front end's first whole sign-off run. Each spare set's
+       tie net carried the tie cell's own name, which every netlist reader
+       refused, so the equivalence, gate simulation, power and IR checks
+       could not run.
+     - serious
+     - Fixed. The tie nets are named ``spare_N_low``.
+     - whole run of ``vdi_slice`` (``slice_route_r10``)
+   * - R3-7
+     - Found by the top's clock-tree trial. Each result-buffer entry of the
+       drain had one clock gate for its 144 registers, which the tree
+       clocked about 170 ps ahead of them, and the path from ``res_tready``
+       to its enable missed setup by 54 ps.
+     - serious
+     - Fixed. Each entry is gated in four groups of 36 registers.
+     - top clock tree and setup repair (top run after ``top_grt_r10``)

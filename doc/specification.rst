@@ -553,19 +553,22 @@ vertical. Each lane carries two increment bundles of 142 wires and two
 slices' retirement reports of 12. That is 308 wires, about 85% of its tracks.
 To keep it there:
 
-* The western slices' ports sit east of the halo (x 105.3 and on), so that
-  their drain buses do not enter the lane. In the slice master this places
-  the ports in the eastern part of the south edge between the macros
-  (34.8 um, or 725 M5 tracks, for 298 pins).
+* The western slices' ports sit east of the halo, so that their drain buses
+  do not enter the lane. In the slice master the ports run along the south
+  edge from local x 53 um to 2 um short of the east edge, under the eastern
+  register files, which end 16 um above that edge. They stand two M5 tracks
+  apart, because neighbouring pins one track apart shorted.
+* No row runs through a lane over the keep-out's x range, so that the lanes
+  hold no cell and their M2 tracks are left to the wires that pass.
 * The front end's ``ret_events`` and ``lk_`` ports are on its west edge,
   facing the west strip.
 * ``cfg_`` and the tracker's pointer and base links run in the edge gaps and
   the channels, not in the lanes.
 * No M6 supply strap runs along a lane. Cells in a lane are fed from M5.
 
-These figures are estimates from the port widths. The first placed top's
-global routing checks them. If a lane overflows, the band is made taller,
-which adds twice the increase to H.
+These figures are estimates from the port widths. With the top's cells in
+the lanes, a global route of the placed top overflowed by 25,442 there, and
+with the rows cut it routed with no overflow, at the 64 um band.
 
 Power and IR drop
 -----------------

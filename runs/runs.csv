@@ -47,3 +47,14 @@ top_place_r7,vdi_top,detailed placement (partition views of 11:10 and 11:35),18.
 top_place_r8,vdi_top,detailed placement (repeat of r7 with the finishing hook set),18.7,0.0,17.6,not routed,not routed,2097.6,20128,2026-12-25
 slice_route_r8,vdi_slice,detailed route (stopped at 14:01 UTC),not recorded,not recorded,not recorded,0,not recorded,not recorded,not recorded,2026-12-25
 frontend_route_r12,vdi_frontend,detailed route (stopped at 14:01 UTC),not recorded,not recorded,not recorded,0,4595 router markers in pass 1,not recorded,not recorded,2026-12-25
+slice_route_r9,vdi_slice,detailed route (stopped after pass 27 with 4 M5 markers between ports one track apart),not recorded,not recorded,not recorded,0,4 router markers,not recorded,not recorded,2026-12-25
+frontend_cts_r13,vdi_frontend,cts,22.7,0.0,18.0,not run,not run,not recorded,17864,2026-12-25
+frontend_grt_r13,vdi_frontend,global route,22.7,0.0,18.0,0,not run,not recorded,18110,2026-12-25
+frontend_route_r13,vdi_frontend,GDS and sign-off,-3.8,-3.8,13.1,0,0,2570.0,18109,2026-12-25
+slice_cts_r10,vdi_slice,cts,30.1,0.0,18.0,not run,not run,not recorded,not recorded,2026-12-25
+slice_grt_r10,vdi_slice,global route,30.4,0.0,18.0,0,not run,not recorded,not recorded,2026-12-25
+slice_route_r10,vdi_slice,GDS and sign-off (closing repair found nothing to repair),13.3,0.0,11.1,0,0,4288.2,31889,2026-12-25
+frontend_cts_r14,vdi_frontend,cts,30.5,0.0,18.0,not run,not run,not recorded,not recorded,2026-12-25
+frontend_grt_r14,vdi_frontend,global route,30.0,0.0,18.0,0,not run,not recorded,18110,2026-12-25
+top_grt_r9,vdi_top,global route trial (slice view from placement),not timed,not timed,not timed,25442,not routed,not recorded,not recorded,2026-12-25
+top_grt_r10,vdi_top,global route trial (lanes cleared of rows),not timed,not timed,not timed,0,not routed,not recorded,not recorded,2026-12-25

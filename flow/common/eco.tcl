@@ -34,7 +34,10 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# The margins are those of the repair after global routing. Nets that the repair makes or
+# The flow's own extraction gave the same worst setup and hold as sign-off on the front end
+# (-3.8 and +13.1 ps, frontend_route_r13), so the repair keeps only small margins. The
+# capacitance and slew margins are those of the repair after global routing, because sign-off
+# judged one pin over its limit that the flow had passed. Nets that the repair makes or
 # changes are estimated from placement until they are routed.
 global_route -start_incremental
 estimate_parasitics -placement
@@ -42,8 +45,8 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 repair_design -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(BACKEND_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # LEGALIZE NEW AND RESIZED CELLS
 set changed {}
@@ -61,17 +64,70 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+set changed_names [dict create]
+foreach inst $changed {
+    dict set changed_names [$inst getName] 1
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]
-        && [lsearch -exact $changed $inst] < 0} {
+        && ![dict exists $changed_names $name]} {
         lappend changed $inst
+        dict set changed_names $name 1
     }
 }
 
+# UNCHANGED BLOCK
+# With nothing to repair the routed block is finished as it stands.
+if {[llength $changed] == 0} {
+    utl::info FLW 962 "Nothing to repair; the routed block is kept as it is."
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    write_db $eco_dir/6_1_fill.odb
+    write_sdc $eco_dir/6_1_fill.sdc
+    exit
+}
+
 # REROUTE
-set nets {}
+# Besides the changed cells' nets, the nets of their neighbours within a row and 1 um are
+# routed again, because a new neighbour can take a pin's only access point (DRT-1231 on an
+# untouched flop's D pin in a trial on the front end).
+set neighbours {}
+set dbu [$block getDbUnitsPerMicron]
+set reach_x [expr {round(1.0 * $dbu)}]
+set bin [expr {5 * $dbu}]
+set windows {}
 foreach inst $changed {
+    set box [$inst getBBox]
+    set window [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - [$box getDY]}] \
+        [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + [$box getDY]}]]
+    lassign $window llx lly urx ury
+    for {set bx [expr {$llx / $bin}]} {$bx <= $urx / $bin} {incr bx} {
+        for {set by [expr {$lly / $bin}]} {$by <= $ury / $bin} {incr by} {
+            dict lappend windows $bx,$by $window
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [dict exists $changed_names [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set key [expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]
+    if {![dict exists $windows $key]} {
+        continue
+    }
+    foreach window [dict get $windows $key] {
+        lassign $window llx lly urx ury
+        if {[$box xMax] > $llx && [$box xMin] < $urx && [$box yMax] > $lly && [$box yMin] < $ury} {
+            lappend neighbours $inst
+            break
+        }
+    }
+}
+set nets {}
+foreach inst [concat $changed $neighbours] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -84,7 +140,7 @@ foreach net [dict values $nets] {
         odb::dbWire_destroy [$net getWire]
     }
 }
-utl::info FLW 961 "[llength $changed] cells new, resized or moved; [dict size $nets] nets routed again."
+utl::info FLW 961 "[llength $changed] cells new, resized or moved, [llength $neighbours] beside them; [dict size $nets] nets routed again."
 global_route -end_incremental
 set route_args {}
 foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {

@@ -133,3 +133,44 @@ Not run or not met
 * Its abstract in ``build/vdi_frontend/abstract`` is the old one from placement r8, with the
   old pins, until r12 writes its own.
 * The register-access pins now leave level with the keep-out, which the top must route around.
+
+First whole run (r13) and the closing repair (r14)
+--------------------------------------------------
+
+r13 took the front end from placement to GDS with the spare-cell stage in placement (28 sets,
+2.28% of the cell area). Detailed routing took 58 min at 4 threads and ended with no marker.
+Its whole ``signoff run`` failed, for three causes:
+
+* Each spare set's tie net had the tie cell's own name (``spare_0_tie``), which the netlist
+  readers refuse, so every check that reads the netlist stopped::
+
+      ERROR: Cannot add cell `\spare_0_tie' because a signal with the same name was already
+      created
+
+  and the extraction lost the 28 tie nets (parasitics). The tie nets are now named
+  ``spare_N_low``.
+* Setup missed by 3.8 ps on one endpoint, ``g_bank[0].u_bank/u_ram/u_macro/rd_out[42]`` to
+  ``g_bank[0].u_bank/label_any``, although global routing had left +22.7 ps. The flow's own
+  extraction of the routed block read the same -3.8 ps.
+* One pin was over its capacitance limit (``_0767_/Y``, 23.48 fF against 23.04 fF), which the
+  flow had passed.
+
+Everything else passed, among it DRC, LVS, routing, bench (through the top), coverage, mutants,
+clocks and SDC. From r14 on the repairs after the tree and after global routing aim 30 ps over
+the SDC with 10% capacitance and slew margins, and the closing repair stage ``eco`` repairs the
+routed block with its own extraction, since that reads as sign-off does.
+
+============== ================ ========= ======== ========== ============
+Run            Stage            Setup ps  Hold ps  Overflow   Markers
+============== ================ ========= ======== ========== ============
+r13            global route     +22.7     +18.0    0          -
+r13            sign-off         -3.8      +13.1    -          0
+r14            clock tree       +30.5     +18.0    -          -
+r14            global route     +30.0     +18.0    0          -
+r14            routed, flow     -6.0      +15.0    -          0
+============== ================ ========= ======== ========== ============
+
+The routed r14 block lost 36 ps of setup against global routing, again on a path from an SRAM
+output. The closing repair of r14 inserted 3 buffers for two slew and one capacitance miss and
+resized four cells for the two setup misses; 7 cells changed, 70 beside them, and 203 nets were
+routed again.

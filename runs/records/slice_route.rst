@@ -152,3 +152,48 @@ Not run or not met
   holds r8's clock-tree and global-route databases beside r7's routed ones.
 * The placement-stage buffers' supply pins are now joined in the post-placement hook
   (``global_connect`` at the end of ``scripts/scan_stitch.tcl``); r7 and r8 predate that.
+
+Ports east of the keep-out and the whole run of r10
+---------------------------------------------------
+
+The top's first global route put 14,826 overflows in the lanes beside the keep-out, because the
+western slices' ports stood over it. From r9 on every port stands on the south edge east of
+local x 53 um, which lies 0.96 um east of the keep-out's halo at the top. r9 placed the 297
+other ports one M5 track apart between x 55 and 82.7 um. Its detailed route stopped improving
+at four markers, all at the south edge between neighbouring ports' pin shapes, and was stopped
+after pass 27 (``5_route_drc.rpt-25``)::
+
+    violation type: Short
+        srcs: net:drn_data[28] net:drn_data[16]
+        bbox = (62.4960, 0.0530) - (62.5200, 0.1790) on Layer M5
+    violation type: Metal Spacing
+        srcs: net:clk net:drn_data[48]
+
+The register files end 16 um above the south edge, so from r10 on the ports run from x 53 um to
+2 um short of the east edge, two M5 tracks apart (``PLACE_PINS_ARGS``). r10 also brings the
+spare-cell stage into placement (50 sets, 2.29% of the cell area, two beside ``u_arbiter``), a
+setup margin of 30 ps after the tree and after global routing, 10% capacitance and slew margins
+at global routing, and the closing repair stage ``eco`` on the routed block.
+
+============== ================ ========= ======== ========== ============
+Run            Stage            Setup ps  Hold ps  Overflow   Markers
+============== ================ ========= ======== ========== ============
+r10            clock tree       +30.1     +18.0    -          -
+r10            global route     +30.4     +18.0    0          -
+r10            routed, flow     +13.3     +11.1    -          0
+r10            sign-off         +13.3     +11.1    -          0
+============== ================ ========= ======== ========== ============
+
+The closing repair read the routed block with its own extraction at both corners and found
+nothing to repair (``FLW-0962``), so the signed-off database is the routed one. Detailed routing
+took 40 min at 8 threads. The whole ``signoff run`` of r10 passed every check except these:
+
+* mutants: 21 of 30 caught (bar 85%) and 10 of 20 in control logic (bar 70%);
+* the three pending rows of r7 (setup, clock slew, port skew), under which nothing failed any
+  more, so they were removed;
+* record, since ``runs/signoff.csv`` has no slice row yet.
+
+Its figures: setup +13.3 ps (func, SS), hold +11.1 ps (FF), clock slew 17.5 ps, port skew
+24.4 ps, clock skew 45.8 ps, IR drop 0.70% (limit 0.75%), 39.3 mW, 31,889 placed cells,
+4,288 um2 of cells, utilization 69.6% after the tree, hold repair and spares (53.4% at
+placement), DRC and LVS clean, 0 router markers.
