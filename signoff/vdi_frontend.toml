@@ -1,10 +1,14 @@
 include = "signoff/vdi_frontend.limits.toml"
 design = "designs/vdi_frontend.json"
 
+# The signed-off database is the closing repair's (flow variant eco).
+[vars]
+results = "build/vdi_frontend/results/asap7/vdi_frontend/eco"
+
 [files]
 synth = "build/vdi_frontend/results/asap7/vdi_frontend/base/1_2_yosys.v"
-odb = "build/vdi_frontend/results/asap7/vdi_frontend/eco/6_final.odb"
-gds = "build/vdi_frontend/results/asap7/vdi_frontend/eco/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,10 +1,14 @@
 include = "signoff/vdi_slice.limits.toml"
 design = "designs/vdi_slice.json"
 
+# The signed-off database is the closing repair's (flow variant eco).
+[vars]
+results = "build/vdi_slice/results/asap7/vdi_slice/eco"
+
 [files]
 synth = "build/vdi_slice/results/asap7/vdi_slice/base/1_2_yosys.v"
-odb = "build/vdi_slice/results/asap7/vdi_slice/eco/6_final.odb"
-gds = "build/vdi_slice/results/asap7/vdi_slice/eco/6_final.gds"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -174,3 +174,21 @@ The routed r14 block lost 36 ps of setup against global routing, again on a path
 output. The closing repair of r14 inserted 3 buffers for two slew and one capacitance miss and
 resized four cells for the two setup misses; 7 cells changed, 70 beside them, and 203 nets were
 routed again.
+
+The repaired block's whole run failed setup by 8.1 ps on two endpoints, again from an SRAM
+output (``rd_out[12]`` to ``label_set[0]``), and VSS drop by 0.779% against 0.75% beside the
+SRAM stack. Everything else passed, among it hold (+15.6 ps), clock slew (35.0 ps), port skew
+(39.8 ps), DRC, LVS, gate simulation, equivalence and mutants (86.7%, 100% in control). The
+finished block has 18,113 placed cells and 2,571 um2 of cells, 75.7% of the free core against
+48.1% at placement, and the spare sets hold 1.25% of the cell area (``make check-spares``).
+
+============== ================ ========= ======== ========== ============
+Run            Stage            Setup ps  Hold ps  Overflow   Markers
+============== ================ ========= ======== ========== ============
+r14            closing repair   -8.1      +15.6    -          0
+               (sign-off)
+============== ================ ========= ======== ========== ============
+
+The closing repair's own figure after the repair (+30.3 ps) used placement estimates for the 203
+nets routed again, so it did not show the loss. The setup miss and the drop stay open in
+``signoff/pending``.

@@ -1,0 +1,69 @@
+Top lanes, clock tree and routing
+=================================
+
+The top is taken from placement through the clock tree, global and detailed routing and the
+closing repair to GDS, on the partitions' views written from their finished blocks. Figures at
+the clock tree are the flow's own: slow corner for setup, fast corner for hold, 5% derates,
+28 ps and 8 ps uncertainty, placement parasitics with clock wires timed as M5.
+
+Lanes beside the keep-out
+-------------------------
+
+With the slice's ports moved east of the keep-out (slice record, r9 on), a global route of the
+placed top still overflowed, now by 25,442 (``top_grt_r9``, M6 15,880 and M4 6,696). Nearly all
+of it lay between x 60 and 120 um and y 80 and 150 um, on ``inc0_entry`` to ``inc3_entry``, and
+much of it was reported at gcells of zero capacity inside the keep-out, where the router had
+pushed wires that found no room in the lanes. The top's own cells filled the lanes (the placed
+picture of ``top_place_r7``), and their pins and M2 rails took the lanes' lower tracks. The
+placement rows are now cut over the band's whole height across the keep-out's x range, not
+only over the keep-out itself, so no cell, tap or filler stands in a lane. The same global
+route then had no overflow (``top_grt_r10``):
+
+.. code-block:: text
+
+   M2   590008   152828   25.90%   0 / 0 / 0
+   M4   558285    92402   16.55%   0 / 0 / 0
+   M6   347533    47130   13.56%   0 / 0 / 0
+   Total 3114176 504876  16.21%   0 / 0 / 0
+
+A band of 76 um was tried first and dropped unrun, because its taller die would have left the
+front end 17.5 um from the north and south core edges, over the 12 um channel limit.
+
+Clock tree
+----------
+
+The tree builder gives the partitions' clock pins a macro tree and delays the register tree by
+the clock-tree path in their views. ``flow/vdi_top/clock_balance.tcl`` then reads each view's
+internal latency (the midpoint of its shortest and longest clock-tree path) and adds delay
+buffers until the top's registers and each partition's registers (pin arrival plus internal
+latency) agree within 10 ps at the slow corner. On a trial placement whose slice view came from
+placement, the view's clock pin carried the whole clock net's load (358 fF) and the tree reached
+1.9 ns, so that trial is not reported.
+
+The first tree on the finished views (run r11) gave:
+
+=================== ================== ==========================================
+Group               Slow corner, ps    Note
+=================== ================== ==========================================
+top registers       566.5 / 602.4 /    2,235 registers, min / mean / max
+                    704.3
+front end           359.6 + 245.7      pin arrival plus the view's latency
+slices 0 to 3       366.0 to 380.8     each plus 228.7
+                    + 228.7
+``reg_clk``         124.0 / 126.4      83 registers
+=================== ================== ==========================================
+
+Nine alignment buffers were added. The repair after the tree left setup at -65.8 ps (TNS
+-1,165 ps, 335 endpoints) and hold at -87.4 ps after 229 hold buffers. The worst setup path
+runs from ``res_tready`` to the enable of a result-buffer clock gate in the drain. In the first
+trial (the drain's three entries gated by one gate each) it missed by 54 ps, and with four
+gates an entry it still missed by 63 ps, because the tree builder hung the top's clock gates (32
+in the netlist) on the macro tree with the partitions, behind the delay buffers that it inserted there, and not
+on the register tree. The gates are therefore clocked on a branch of their own, and the top's
+registers spread over 138 ps at the slow corner (566.5 to 704.3 ps). The two worst paths
+reported read the gates' clock pins through ``clkbuf_leaf_*_clk`` and chains of
+``delaybuf_*_clk``, and the free registers' through the ``*_clk_regs`` tree. The
+worst hold path is of the same kind: a gated register in lane 2's ingress launches on the macro
+branch at 313 ps (fast corner), and ``lane_ready``'s scan input captures on the register tree
+at 455 ps. Taking the gates onto the register tree needs a change in how the top's tree is
+built, which was not made in this pass.
