@@ -240,3 +240,14 @@ a check has run, and what it gave, is kept in the run records and not here.
      - serious
      - Fixed. Each entry is gated in four groups of 36 registers.
      - top clock tree and setup repair (top run after ``top_grt_r10``)
+   * - R3-8
+     - Found by the slice's mutant survivors. A bundle meets a merge queue
+       two cycles after the room test that admitted it, and the bank issues
+       in at least two of those three cycles, so inputs meet at most entries
+       0 to 10 and entries 14 and 15 never hold an entry. The room rule holds
+       back eight entries where the worst case leaves two unused.
+     - minor
+     - Open. The two entries are dead logic in all 16 queues, about 2,700
+       cells a slice at about 340 cells a queue entry (first synthesis).
+       The RTL is frozen, and the change would need the slice rebuilt.
+     - ``test=fence`` (entry 10 reached), slice mutants

@@ -1339,6 +1339,20 @@ module vdi_tb;
     end
     check_counters();
     check_status();
+
+    // Short bursts against an empty queue and against drain reads, in every bank
+    for (int bank = 0; bank < lane_count; bank++) begin
+      for (int c = 0; c <= int'(code_mask); c++) begin
+        reg_write_checked(ADDR_REGION + c, {24'd0, 1'b1, 3'(2 * bank + 1), 1'b1, 3'(2 * bank)});
+      end
+      bundle_pairs(bank);
+      for (int gap = 7; gap < 11; gap++) begin
+        drain_bursts(bank, gap, 0);
+        drain_bursts(bank, gap, 1);
+      end
+    end
+    check_counters();
+    check_status();
   endtask
 
   // Four bundles of four new slots reach an empty merge queue in consecutive cycles, so the last
@@ -1369,15 +1383,71 @@ module vdi_tb;
       // A second wave meets the queue as it runs empty, and the drain's read holds the queue for
       // one cycle while new slots arrive. The lane 0 word of its fourth cycle repeats the last
       // slot of the third, which then waits at entry 10, the deepest entry that any input can reach.
+      // One more word of that slot follows while its entry is still queued.
       wait_clk(gap);
       for (int n = 0; n < 3; n++) begin
         for (int lane = 0; lane < lane_count; lane++) push(lane, random_event(position + 16'(4 * (1 + 4 * n + lane)), lane));
       end
       push(0, random_event(position + 16'd48, 0));
+      push(0, random_event(position + 16'd48, 0));
       wait_drained(3000);
     end
     push_marker_all(first + 16'd63);
     wait_drained(3000);
+  endtask
+
+  // A drain read meets a burst of four bundles to one slice. The first two bring new slots a0 to
+  // a3 and b0 to b3 to an empty merge queue, and the next two repeat some of them among new slots
+  // c and d. With the read in the third bundle's cycle, the third adds to b2 and a2 at entries 5
+  // and 1, and the fourth to a2 and c1 at entries 1 and 7. With the read in the fourth bundle's
+  // cycle, the third adds to b3 and a2 at entries 6 and 1, and the fourth to b3, c2 and a2 at
+  // entries 5, 7 and 0. Where the read lands follows the pipeline's latency, so the gap is swept
+  // over four cycles, and a change of latency can move every read off the burst without any run
+  // failing.
+  task automatic drain_bursts(int slice, int gap, bit late_read);
+    logic [15:0] first = base + 16'((slice - int'(base[1:0])) & 3);
+    int          order [4][4];
+    if (first != base) begin
+      push_marker_all(first - 16'd1);
+      wait_drained(3000);
+    end
+
+    // a0 to a3 are 0 to 3, b0 to b3 are 4 to 7, and so on
+    order[0] = '{0, 1, 2, 3};
+    order[1] = '{4, 5, 6, 7};
+    if (late_read) begin
+      order[2] = '{8, 7, 10, 2};
+      order[3] = '{7, 10, 2, 15};
+    end else begin
+      order[2] = '{6, 9, 10, 2};
+      order[3] = '{2, 13, 9, 15};
+    end
+
+    for (int lane = 0; lane < lane_count; lane++) push(lane, random_event(first, lane));
+    push_marker_all(first);
+    wait_clk(gap);
+    for (int n = 0; n < 4; n++) begin
+      for (int lane = 0; lane < lane_count; lane++) push(lane, random_event(first + 16'(4 * (1 + order[n][lane])), lane));
+    end
+    push_marker_all(first + 16'd67);
+    wait_drained(3000);
+  endtask
+
+  // A bundle of one to four new slots and then one of four more, in consecutive cycles, meet an
+  // empty merge queue whose head issues as the second arrives, so the second bundle starts at each
+  // entry from 0 to 3. Lanes without a word of the slice look up a position of the next slice to
+  // keep the lanes in step.
+  task automatic bundle_pairs(int slice);
+    logic [15:0] first = base + 16'((slice - int'(base[1:0])) & 3);
+    for (int lead = 1; lead <= 4; lead++) begin
+      for (int lane = 0; lane < lane_count; lane++) begin
+        push(lane, random_event(first + 16'((lane < lead) ? 4 * (1 + lane) : 1), lane));
+        push(lane, random_event(first + 16'(4 * (5 + lane)), lane));
+      end
+      push_marker_all(first + 16'd35);
+      wait_drained(3000);
+      first += 16'd36;
+    end
   endtask
 
   task automatic run_map();

@@ -197,3 +197,22 @@ Its figures: setup +13.3 ps (func, SS), hold +11.1 ps (FF), clock slew 17.5 ps, 
 24.4 ps, clock skew 45.8 ps, IR drop 0.70% (limit 0.75%), 39.3 mW, 31,889 placed cells,
 4,288 um2 of cells, utilization 69.6% after the tree, hold repair and spares (53.4% at
 placement), DRC and LVS clean, 0 router markers.
+
+Mutants of the slice's draw
+---------------------------
+
+The slice's draw is judged through the top-level bench. In the r10 run it caught 21 of 30 and
+10 of 20 in control logic. The ``fence`` run now also sends, into every bank, bundle pairs into
+an empty queue, drain reads swept over a gap of 7 to 10 cycles across a four-bundle burst that
+repeats slots at entries 0, 1, 5, 6 and 7, and one more word for the slot waiting at entry 10.
+Every check is the drained count. ``signoff run --only bench,mutants`` then caught 26 of 30
+(86.7%) and 14 of 20 (70%), with survivors 106, 16, 20, 30, 104, 116 and 111 caught; the top's
+and the front end's draws kept their figures (26 of 30 and 13 of 20, 26 of 30 and 20 of 20).
+
+The ten survivors left act only on merge-queue entries that no legal input reaches (entries 11
+to 15 as input, 14 and 15 as valid entries), on coalescing into the head, which costs a queue
+entry and stall timing that the interface leaves free, and on the reset of ``drn_valid``, whose
+beats the drain controller never takes during the clear. The pass is thin: mutants 21 and 32
+were proved equivalent in that run and replaced, while in r10 their proofs did not finish and
+they counted as survivors. Without those proofs the draw would be 24 of 30 (80%). The drain-read
+stimulus follows the pipeline's latency.
