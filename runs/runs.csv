@@ -60,3 +60,5 @@ top_grt_r9,vdi_top,global route trial (slice view from placement),not timed,not 
 top_grt_r10,vdi_top,global route trial (lanes cleared of rows),not timed,not timed,not timed,0,not routed,not recorded,not recorded,2026-12-25
 frontend_route_r14,vdi_frontend,GDS and sign-off (closing repair: 3 buffers and 4 resized cells),-8.1,-9.8,15.6,0,0,2570.9,18113,2026-12-25
 top_cts_r11,vdi_top,cts (route stopped on GRT-0232 after the repair at global routing),-65.8,-1165.2,-87.4,not run,not run,not recorded,not recorded,2026-12-25
+top_route_r12,vdi_top,global route (stopped on GRT-0232 after the repair),not recorded,not recorded,not recorded,0 before the repair,not run,not recorded,not recorded,2026-12-25
+top_route_r13,vdi_top,GDS and sign-off (routed database; closing repair stopped on GRT-0703),-1238.0,-577000,-190.2,0,0,55138.8 with partitions,86784 with fill,2026-12-25

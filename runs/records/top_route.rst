@@ -67,3 +67,48 @@ worst hold path is of the same kind: a gated register in lane 2's ingress launch
 branch at 313 ps (fast corner), and ``lane_ready``'s scan input captures on the register tree
 at 455 ps. Taking the gates onto the register tree needs a change in how the top's tree is
 built, which was not made in this pass.
+
+Routing and the first whole run (r13)
+-------------------------------------
+
+The route stage's repair after global routing stopped twice on GRT-0232 in its incremental
+route (r11, and r12 with ``-allow_congestion``), on a few nets over the front end, although
+the first global route had no overflow (M2 27.1%, M4 18.8%, M6 12.5% used). Run r13 skips that
+repair (``SKIP_INCREMENTAL_REPAIR``). Detailed routing then took 20 min at 8 threads and ended
+with no marker, and the top was finished to GDS with the partitions' layouts merged: 86,784
+instances with fill, 55,139 um2 including the partitions.
+
+The closing repair read the routed top at setup -1,238 ps, hold -209.5 ps, 12 capacitance and
+3,030 slew violations with its own extraction. Its ``repair_design`` inserted 30 buffers in 233
+nets, and ``repair_timing`` then stopped with GRT-0703 (no routing segment at a pin position).
+The top therefore has no closing-repair database, and its whole run read the routed database
+(``signoff run -D results=build/vdi_top/results/asap7/vdi_top/base``). It failed:
+
+=============== =====================================================================
+Check           Figure
+=============== =====================================================================
+slack           setup -1.238 ns on 1,196 of 5,312 endpoints, from the core reset
+                synchronizer to the ingress; output setup -167 ps at ``scan_out[5]``;
+                hold -190 ps on 419 endpoints; pulse width -290 ps at a spare flop
+electrical      3,030 pins over the slew limit (102.7 ns on the drain's SE pins), 12
+                over the capacitance limit
+clocks          port skew 245 ps against 47 ps; clock slew 704 ps at 17 pins (TT)
+macros          10 differences between the slice view and the layout
+lvs             2 shorts from top nets into ``u_slice0`` and ``u_slice1``
+ir              stopped: a VSS bump point beside the keep-out lies on no VSS wire
+mutants         control 13 of 20 against a bar of 14 (listed)
+=============== =====================================================================
+
+It passed placement, grid, structure, crossings, parasitics, equivalence, corners, design,
+constrained, exceptions, SDC, RTL, bench (16 of 16), gate simulation, power and routing.
+
+The timing and electrical misses come from nets that reached routing without a repair: the
+scan-enable and reset fan-outs and long nets over the band. The partitions' flows repaired
+those at global routing. Next steps, in order:
+
+* find why the repair at global routing cannot finish its incremental route on the top (the
+  two nets over the front end) or repair the routed top without ``global_route
+  -start_incremental``;
+* hang the top's clock gates on the register tree, not on the partitions' macro branch;
+* leave out bump points that fall in the mesh's hole, and compare the slice view's
+  obstructions with the slice's routing to explain the two shorts.

@@ -11,49 +11,63 @@ one front end (`vdi_frontend`, four 256 x 64 SRAMs) and four accumulator
 slices placed from one master (`vdi_slice`, four 128 x 64 register files
 each).
 
-![Placed top level](doc/images/vdi_top_place.png)
+![Finished top level](doc/images/vdi_top_route.png)
 
-The picture is the placed top (run `top_place_r7`): the front end at the
+The picture is the finished top (run `top_route_r13`): the front end at the
 west, the keep-out over the sensor's supply TSVs at the west end of the
-middle band, and the slices north and south of the band.
+middle band with its two empty lanes, and the slices north and south of the
+band.
 
-**Status: not signed off.** The RTL, the testbench, the protocol models and
-the flow exist at every level. The partitions have been taken through clock
-tree, routing and GDS, and the slice through one whole `signoff run`, which
-failed on setup (-17.6 ps), clock slew and port skew. The reruns with their
-fixes reached global routing with no overflow and were stopped in detailed
-routing at 14:01 UTC, so they have no routed results. The top is placed on the
-partitions' views but not routed. Open items, with their figures, are listed
-in `signoff/pending`.
+**Status: not signed off.** Every level has been taken through scan, clock
+tree, spare cells, routing and GDS, and through a whole `signoff run`. Only
+the slice is signed off: its whole run (`slice_route_r10`) gives SIGNOFF
+PASS. The front end misses setup by 8.1 ps on two paths from an SRAM output
+and VSS drop by 0.029 points (`frontend_route_r14`). The top is routed to GDS
+with no router marker, but its closing repair stops on a router error, and
+its whole run on the routed database (`top_route_r13`) misses setup by
+1.24 ns, hold, slew, port skew and LVS (two shorts into the slices), and
+stops on a bump point off the mesh. Open items, with their figures and
+causes, are listed in `signoff/pending`. The RTL is frozen at commit
+`7863861` (`runs/records/rtl_freeze.rst`).
 
 ## Targets and results
 
 Figures name the run that gave them. The runs table is `runs/runs.csv`, and
-the run records are in `runs/records/`.
+the run records are in `runs/records/`. Paths that touch an SRAM or register
+file are timed on typical-only views, so their figures are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained workload | 4.0 lane words a cycle | 4.0000 (3.9378 events a cycle) | bench `test=workload` |
 | Event latency, no contention | at most 14 cycles | 12 cycles | `make check-latency` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice -17.6 ps at sign-off (27 endpoints); global route of the rerun +20.4 ps slice, +20.5 ps front end; top placed +18.7 ps on partition views | `slice_route_r7`, `slice_grt_r8`, `frontend_grt_r12`, `top_place_r7` |
-| Hold at FF | no violation | slice +3.0 ps at sign-off | `slice_route_r7` |
-| Clock slew at TT (kit limit 60 ps) | met | slice 195.3 ps on 19 pins, fixed in the rerun | `slice_route_r7` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.3 ps, front end -8.1 ps (2 endpoints); top -1.238 ns (1,196 endpoints) | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
+| Hold at FF and SS | no violation | slice +11.1 ps, front end +15.6 ps; top -190 ps (419 endpoints) | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
+| Clock slew (kit limit 60 ps) and port skew | met | slice 17.5 ps and 24.4 ps, front end 35.0 ps and 39.8 ps | `slice_route_r10`, `frontend_route_r14` |
 | SLVT share | at most 32% of cells | 0% at every level | `make check-slvt` |
-| Utilization | slice 54%, front end 47% | slice 53.4%, front end 48.1% | `slice_place_r6`, `frontend_place_r8` |
-| Channels | at most 12 um | 11.6 um | `make check-floorplan-vdi_top` on `top_place_r7` |
-| Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | slice routed on M1-M6 with no router marker; top not routed | `slice_route_r7` |
-| Static IR drop | 0.75% per partition, 2.25% top | slice 0.70% | `slice_route_r7` |
-| DRC and LVS | the kit's deck, no marker | slice pass | `slice_route_r7` |
-| Spare cells | about 2%, a full set within 25 um | slice 2.09%, front end 1.96% (reach 15.0 and 16.4 um) on copies; top 4.53%; stage not yet in the flow | `make spares-try` |
-| Scan | every flop on a chain, each domain its own | 7 chains at the top, 2,829 flops a slice, 2,692 front end, shifted through | `make check-scan` |
-| Mutants (top bench) | 26 of 30, 14 of 20 in control | 26 of 30, 13 of 20 | `signoff run --only mutants` |
-| Coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff run --only coverage` |
+| Utilization | slice 54%, front end 47% | placed 53.4% and 48.1%; finished 69.6% and 75.7% | `slice_place_r6`, `frontend_place_r8`, `slice_route_r10`, `frontend_route_r14` |
+| Channels | at most 12 um | 11.6 um | `make check-floorplan-vdi_top` |
+| Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | partitions routed on M1-M6 with no router marker; top routed on M2-M7 with no router marker | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
+| Static IR drop | 0.75% per partition, 2.25% top | slice 0.70%, front end 0.779% (VSS); top not measured (a VSS bump point lies off the mesh) | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
+| DRC and LVS | the kit's deck, no marker | slice and front end pass; top LVS 2 shorts | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
+| Spare cells | about 2%, a full set within 25 um | placed by the flow: slice 2.29%, front end 2.28%, top 4.64%; finished partitions 1.37% and 1.25% (reach 14.3 and 16.4 um) | `make check-spares` |
+| Scan | every flop on a chain, each domain its own | 7 chains at the top, 2,929 flops a slice, 2,748 front end, shifted through | `make check-scan` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 86.7% and 70%; front end 86.7% and 100%; top 86.7% and 65% (13 of 20) | `slice_route_r10` (second run), `frontend_route_r14`, `top_route_r13` |
+| Coverage | 90% lines and branches | 100% lines, 99.6% branches (top draw) | `signoff run --only coverage` in CI |
 | Cells, first synthesis | slice 19,000, front end 18,000, top 10,000 | slice 24,862 (`MERGE_DEPTH` 16), front end 14,492, top 8,783 | `slice_synth_d16`, `frontend_synth_r1` |
-| Sign-off | SIGNOFF PASS at every level | slice FAIL (r7); front end and top not run whole | open |
+| Sign-off | SIGNOFF PASS at every level | slice FAIL (mutants), front end FAIL (setup, IR); top FAIL (r13) | open |
 
 The slice is 31% over its cell estimate at the smallest merge-queue depth
 that the specification accepts, and the locked `cells` limits are twice the
 specification's estimates. Both are listed in `signoff/pending`.
+
+The flow's own scripts that sign-off does not cover run in `make signoff`:
+flat timing across the hierarchy (`make flat-timing`, which on the slice
+alone read the same hold slack as sign-off, +11.1 ps, and has not been run
+on the whole chip yet), the clock-tree
+measurement of insertion delay and skew (`make clock-tree LEVEL=...`; slice
+flops 283 to 330 ps at SS), the scan shift, the four-state reset simulation,
+latency, SLVT share, floorplan and spare checks. Each has a planted bad input
+in `make check-bad`, `check-floorplan-bad` or `check-spares-bad`.
 
 ## Rev B
 
@@ -79,10 +93,12 @@ Debian package of that name).
 | Command | What it does |
 |---|---|
 | `make test` | what CI runs: `signoff run --only lock,design,bench` at every level (with coverage and mutants at the top), `--early` at every level, the slice flow through global placement with its checks, the floorplan check and the model's own tests |
-| `make` | every partition through routing to GDS with its LEF and Liberty views, and the top through placement on those views |
+| `make` | every partition through routing, GDS and the closing repair (stage `eco`) with its LEF and Liberty views, and the top through placement on those views |
+| `make eco-vdi_top` | the top through the clock tree, routing, GDS and its closing repair |
 | `make -f mk/bench.mk bench` | the top-level testbench, every run |
 | `make model` | the two Murphi models, with their seeded faults (outside CI) |
 | `make checks` | the project's own checks: four-state reset simulation, latency, SLVT share, scan shift |
+| `make flat-timing`, `make clock-tree LEVEL=...` | flat timing of the whole chip from every level's netlist and extraction, and the clock-tree measurement of one level |
 | `make revb-rtl revb-bench` | Rev B's RTL as a patched copy, and the bench on it |
 | `make signoff` | every level to GDS, `signoff run` whole at each, then the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/rev_a` |
