@@ -89,10 +89,12 @@ command_final = $(call orfs,$(1)) do-finish do-gds
 # That extraction read as sign-off did, so setup and hold keep only 5 ps in hand.
 ECO_SETUP_MARGIN := 5
 ECO_HOLD_MARGIN := 5
+# The top's repair runs without the incremental global route (flow/common/eco.tcl).
+ECO_INCREMENTAL_ROUTE_vdi_top := 0
 command_eco = rm -rf $(call final_results,$(1)) && mkdir -p $(call final_results,$(1)) && \
   $(call orfs,$(1)) run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
   ECO_RESULTS_DIR=$(call final_results,$(1)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_INCREMENTAL_ROUTE=$(or $(ECO_INCREMENTAL_ROUTE_$(1)),1) && \
   $(call orfs,$(1)) FLOW_VARIANT=eco do-6_report do-gds
 
 # The Liberty views are written in one session a corner, because with several corners loaded

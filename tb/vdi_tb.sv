@@ -1383,13 +1383,17 @@ module vdi_tb;
       // A second wave meets the queue as it runs empty, and the drain's read holds the queue for
       // one cycle while new slots arrive. The lane 0 word of its fourth cycle repeats the last
       // slot of the third, which then waits at entry 10, the deepest entry that any input can reach.
-      // One more word of that slot follows while its entry is still queued.
+      // One more word of that slot follows while its entry is still queued. Beside them, two lane 1
+      // words repeat the third cycle's lane 2 slot at entry 9, and the drained count of that slot
+      // shows a repeat that opens a second entry instead of coalescing.
       wait_clk(gap);
       for (int n = 0; n < 3; n++) begin
         for (int lane = 0; lane < lane_count; lane++) push(lane, random_event(position + 16'(4 * (1 + 4 * n + lane)), lane));
       end
       push(0, random_event(position + 16'd48, 0));
+      push(1, random_event(position + 16'd44, 1));
       push(0, random_event(position + 16'd48, 0));
+      push(1, random_event(position + 16'd44, 1));
       wait_drained(3000);
     end
     push_marker_all(first + 16'd63);

@@ -38,8 +38,14 @@ foreach inst [$block getInsts] {
 # (-3.8 and +13.1 ps, frontend_route_r13), so the repair keeps only small margins. The
 # capacitance and slew margins are those of the repair after global routing, because sign-off
 # judged one pin over its limit that the flow had passed. Nets that the repair makes or
-# changes are estimated from placement until they are routed.
-global_route -start_incremental
+# changes are estimated from placement until they are routed. With ECO_INCREMENTAL_ROUTE at 0
+# the repair runs without the incremental global route, and the block is routed globally again
+# afterwards, because on the top the incremental route stopped inside repair_timing (GRT-0703,
+# top run r13).
+set incremental [expr {![info exists ::env(ECO_INCREMENTAL_ROUTE)] || $::env(ECO_INCREMENTAL_ROUTE)}]
+if {$incremental} {
+    global_route -start_incremental
+}
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
@@ -81,7 +87,9 @@ foreach inst [$block getInsts] {
 # With nothing to repair the routed block is finished as it stands.
 if {[llength $changed] == 0} {
     utl::info FLW 962 "Nothing to repair; the routed block is kept as it is."
-    global_route -end_incremental
+    if {$incremental} {
+        global_route -end_incremental
+    }
     filler_placement $::env(FILL_CELLS)
     global_connect
     write_db $eco_dir/6_1_fill.odb
@@ -141,7 +149,14 @@ foreach net [dict values $nets] {
     }
 }
 utl::info FLW 961 "[llength $changed] cells new, resized or moved, [llength $neighbours] beside them; [dict size $nets] nets routed again."
-global_route -end_incremental
+if {$incremental} {
+    global_route -end_incremental
+} else {
+    if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+        source $::env(PRE_GLOBAL_ROUTE_TCL)
+    }
+    global_route -allow_congestion
+}
 set route_args {}
 foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
     if {[info exists ::env($variable)] && $::env($variable) ne ""} {

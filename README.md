@@ -48,7 +48,7 @@ file are timed on typical-only views, so their figures are estimates.
 | Channels | at most 12 um | 11.6 um | `make check-floorplan-vdi_top` |
 | Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | partitions routed on M1-M6 with no router marker; top routed on M2-M7 with no router marker | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
 | Static IR drop | 0.75% per partition, 2.25% top | slice 0.70%, front end 0.779% (VSS); top not measured (a VSS bump point lies off the mesh) | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
-| DRC and LVS | the kit's deck, no marker | slice and front end pass; top LVS 2 shorts | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
+| DRC and LVS | the kit's deck, no marker | slice and front end pass; top DRC passes, LVS 2 shorts | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
 | Spare cells | about 2%, a full set within 25 um | placed by the flow: slice 2.29%, front end 2.28%, top 4.64%; finished partitions 1.37% and 1.25% (reach 14.3 and 16.4 um) | `make check-spares` |
 | Scan | every flop on a chain, each domain its own | 7 chains at the top, 2,929 flops a slice, 2,748 front end, shifted through | `make check-scan` |
 | Mutants | 85% of 30, 70% of 20 in control | slice 86.7% and 70%; front end 86.7% and 100%; top 86.7% and 65% (13 of 20) | `slice_route_r10` (second run), `frontend_route_r14`, `top_route_r13` |
