@@ -216,3 +216,9 @@ beats the drain controller never takes during the clear. The pass is thin: mutan
 were proved equivalent in that run and replaced, while in r10 their proofs did not finish and
 they counted as survivors. Without those proofs the draw would be 24 of 30 (80%). The drain-read
 stimulus follows the pipeline's latency.
+
+The second whole run of r10 (with ``--record``) gave SIGNOFF PASS with the bench that also
+repeats a slot at entry 9. A later ``--only bench,mutants`` run of the same files on a loaded
+machine (load 13 to 15) caught 25 of 30: the equivalence proof of mutant 21 stopped early and
+counted as a survivor, where it had finished in 17 s before. The slice's mutant bar therefore
+holds only while the proofs of mutants 21 and 32 finish.
