@@ -501,11 +501,10 @@ if {$level in {vdi_slice vdi_frontend}} {
 
 if {$level eq "vdi_slice"} {
   check_macro_edges fakeregfile_128x64 {0 west 1 west 2 east 3 east}
-  set macro_boxes [lmap inst $macros {$inst getBBox}]
-  set low [tcl::mathfunc::max {*}[lmap box $macro_boxes {expr {[$box xMax] < [$core xCenter] ? [um [$box xMax]] : 0}}]]
-  set high [tcl::mathfunc::min {*}[lmap box $macro_boxes {expr {[$box xMin] > [$core xCenter] ? [um [$box xMin]] : 1e9}}]]
+  # Ports stand on the south edge east of local x 53 um, which keeps the western slices' ports
+  # clear of the top's keep-out.
   foreach pattern {clk rst_n scan_* inc_* ret_* drn_*} {
-    check_pins $pattern south $low $high
+    check_pins $pattern south 53.0 [um [$core xMax]]
   }
 }
 
