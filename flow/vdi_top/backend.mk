@@ -22,11 +22,12 @@ export CAP_MARGIN = 10
 export SLEW_MARGIN = 10
 
 # GLOBAL ROUTE
-# The incremental route after the repair at global routing stopped on GRT-0232 with 44 repair
-# buffers in (top run r11), although the route before it had no overflow. It may now finish
-# with some congestion, which detailed routing then clears.
+# The incremental route after the repair at global routing stopped on GRT-0232 twice (top runs
+# r11 and r12, once with -allow_congestion), on a few nets over the front end, although the
+# route before it had no overflow. The top skips that repair, and the closing repair on the
+# routed top takes its place.
 export PRE_GLOBAL_ROUTE_TCL = flow/common/route_margin.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = flow/vdi_top/final_rc.tcl
