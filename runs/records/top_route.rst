@@ -112,3 +112,56 @@ those at global routing. Next steps, in order:
 * hang the top's clock gates on the register tree, not on the partitions' macro branch;
 * leave out bump points that fall in the mesh's hole, and compare the slice view's
   obstructions with the slice's routing to explain the two shorts.
+
+Closing repair without the incremental route (r13, stage ``eco``)
+-----------------------------------------------------------------
+
+With ``ECO_INCREMENTAL_ROUTE`` at 0 the closing repair ran on the routed top: 30 buffers for slew
+and capacitance, 1,047 resized cells, 22 hold buffers, 1,972 cells new, resized or moved and
+7,737 beside them, and 11,015 nets routed again after a new global route. Detailed routing ended
+with no marker. Its GDS merge first stopped, because the front end's closing-repair results had
+been removed by a rerun of that stage (its Makefile input had changed) and were being rebuilt.
+Once they were back, the flow's ``do-gds`` step of the top's ``eco`` variant was run by hand, so
+the top's ``eco`` stamp was never written and ``make`` will run the stage again.
+
+The whole run on that database failed or left open:
+
+=============== =====================================================================
+Check           Figure
+=============== =====================================================================
+slack           setup -1.003 ns on 1,329 of 5,312 endpoints (SS), -568 ps (TT),
+                -364 ps (FF); hold -107 ps on 44 endpoints (SS), 818 at FF
+electrical      2,867 pins over the slew limit (68 ns on the drain's SE pins), 4 over
+                the capacitance limit
+routing, lvs    5 nets open in the west strip's ingress (M1 pins not reached), and one
+                short from ``scan_out[0]`` and ``scan_out[6]`` into ``u_slice1``
+parasitics      the same 5 nets without full parasitics
+levels          the partitions' GDS had been rewritten since their own runs judged them
+clocks, macros, as in the routed run
+ir, mutants
+=============== =====================================================================
+
+It passed DRC, bench, gate simulation, equivalence, power and the rest. The repair brought
+setup from -1.238 to -1.003 ns and hold from -190 to -107 ps but did not reach the scan-enable
+net's slew, and the new global route left five nets open, so the routed database of r13 stays
+the better one for routing and the repaired one for timing.
+
+Flat timing of the whole chip
+-----------------------------
+
+``make flat-timing`` read every level's closing-repair netlist and extraction (the top's, the
+slice's on all four copies and the front end's), one session a mode and corner, in 2 to 3 min
+each:
+
+======= ======= =============================== ===============================
+Mode    Corner  Setup                           Hold
+======= ======= =============================== ===============================
+func    SS      -1,002.6 ps, 1,928 endpoints    -107.1 ps, 44 endpoints
+func    FF      -364.2 ps, 1,054 endpoints      -108.3 ps, 839 endpoints
+shift   SS      +672.5 ps                       -107.1 ps, 44 endpoints
+shift   FF      +799.9 ps                       -108.3 ps, 839 endpoints
+======= ======= =============================== ===============================
+
+It also failed on 7 drivers without full parasitics, the top's open nets. Its figures agree
+with the top's whole run (-1.003 ns and -107 ps at SS), so the misses lie in the top's own
+logic and at its boundary, not inside the partitions.

@@ -23,10 +23,11 @@ tree, spare cells, routing and GDS, and through a whole `signoff run`. Only
 the slice is signed off: its whole run (`slice_route_r10`) gives SIGNOFF
 PASS. The front end misses setup by 8.1 ps on two paths from an SRAM output
 and VSS drop by 0.029 points (`frontend_route_r14`). The top is routed to GDS
-with no router marker, but its closing repair stops on a router error, and
-its whole run on the routed database (`top_route_r13`) misses setup by
-1.24 ns, hold, slew, port skew and LVS (two shorts into the slices), and
-stops on a bump point off the mesh. Open items, with their figures and
+with no router marker (`top_route_r13`). Its whole run on the closing
+repair's database misses setup by 1.00 ns, hold by 107 ps, slew and port
+skew, has five open nets and one short into a slice, and stops on a bump
+point off the mesh. Flat timing of the whole chip reads the same misses.
+Open items, with their figures and
 causes, are listed in `signoff/pending`. The RTL is frozen at commit
 `7863861` (`runs/records/rtl_freeze.rst`).
 
@@ -40,15 +41,15 @@ file are timed on typical-only views, so their figures are estimates.
 |---|---|---|---|
 | Throughput, sustained workload | 4.0 lane words a cycle | 4.0000 (3.9378 events a cycle) | bench `test=workload` |
 | Event latency, no contention | at most 14 cycles | 12 cycles | `make check-latency` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.3 ps, front end -8.1 ps (2 endpoints); top -1.238 ns (1,196 endpoints) | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
-| Hold at FF and SS | no violation | slice +11.1 ps, front end +15.6 ps; top -190 ps (419 endpoints) | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.3 ps, front end -8.1 ps (2 endpoints); top -1.003 ns (1,329 endpoints; chip flat -1.003 ns) | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
+| Hold at FF and SS | no violation | slice +11.1 ps, front end +15.6 ps; top -107 ps (44 endpoints at SS, 818 at FF) | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
 | Clock slew (kit limit 60 ps) and port skew | met | slice 17.5 ps and 24.4 ps, front end 35.0 ps and 39.8 ps | `slice_route_r10`, `frontend_route_r14` |
 | SLVT share | at most 32% of cells | 0% at every level | `make check-slvt` |
 | Utilization | slice 54%, front end 47% | placed 53.4% and 48.1%; finished 69.6% and 75.7% | `slice_place_r6`, `frontend_place_r8`, `slice_route_r10`, `frontend_route_r14` |
 | Channels | at most 12 um | 11.6 um | `make check-floorplan-vdi_top` |
-| Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | partitions routed on M1-M6 with no router marker; top routed on M2-M7 with no router marker | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
+| Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | partitions routed on M1-M6 with no router marker; top routed on M2-M7 with no router marker, 5 nets left open by its closing repair | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
 | Static IR drop | 0.75% per partition, 2.25% top | slice 0.70%, front end 0.779% (VSS); top not measured (a VSS bump point lies off the mesh) | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
-| DRC and LVS | the kit's deck, no marker | slice and front end pass; top DRC passes, LVS 2 shorts | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
+| DRC and LVS | the kit's deck, no marker | slice and front end pass; top DRC passes, LVS 1 short and 5 opens | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
 | Spare cells | about 2%, a full set within 25 um | placed by the flow: slice 2.29%, front end 2.28%, top 4.64%; finished partitions 1.37% and 1.25% (reach 14.3 and 16.4 um) | `make check-spares` |
 | Scan | every flop on a chain, each domain its own | 7 chains at the top, 2,929 flops a slice, 2,748 front end, shifted through | `make check-scan` |
 | Mutants | 85% of 30, 70% of 20 in control | slice 86.7% and 70%; front end 86.7% and 100%; top 86.7% and 65% (13 of 20) | `slice_route_r10` (second run), `frontend_route_r14`, `top_route_r13` |
@@ -62,8 +63,8 @@ specification's estimates. Both are listed in `signoff/pending`.
 
 The flow's own scripts that sign-off does not cover run in `make signoff`:
 flat timing across the hierarchy (`make flat-timing`, which on the slice
-alone read the same hold slack as sign-off, +11.1 ps, and has not been run
-on the whole chip yet), the clock-tree
+alone read the same hold slack as sign-off, +11.1 ps, and on the whole
+chip -1,002.6 ps setup and -107.1 ps hold at SS, as the top's own run), the clock-tree
 measurement of insertion delay and skew (`make clock-tree LEVEL=...`; slice
 flops 283 to 330 ps at SS), the scan shift, the four-state reset simulation,
 latency, SLVT share, floorplan and spare checks. Each has a planted bad input
