@@ -165,3 +165,25 @@ shift   FF      +799.9 ps                       -108.3 ps, 839 endpoints
 It also failed on 7 drivers without full parasitics, the top's open nets. Its figures agree
 with the top's whole run (-1.003 ns and -107 ps at SS), so the misses lie in the top's own
 logic and at its boundary, not inside the partitions.
+
+Clock tree as routed
+--------------------
+
+``make clock-tree LEVEL=vdi_top`` on the closing-repair database (func, SS, with extraction):
+
+=================== ============================== ==========================================
+Sinks               Arrival min / mean / max, ps   Note
+=================== ============================== ==========================================
+top registers       735.1 / 859.5 / 1,089.6        2,235 registers, spread 354.5 ps
+top clock gates     684.3 / 789.5 / 923.4          32 gates
+partition pins      590.4 to 714.1                 plus 306.7 (slice) and 296.4 (front end)
+                                                   mean internal latency
+``reg_clk``         111.9 / 115.2 / 118.9          83 registers
+=================== ============================== ==========================================
+
+The tree as built had put the top's registers within 138 ps of each other with placement
+estimates. Routed, they spread over 354 ps, and the worst launch-to-capture skew is 301 ps
+between the two flops of a spare set. Against the top's mean of 860 ps the slices' registers
+stand at 897 to 915 ps (pin plus mean internal latency) and the front end's at 1,011 ps, so the
+alignment was lost in routing too. The top's own spread is what breaks setup, hold and port
+skew first.
