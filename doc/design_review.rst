@@ -238,8 +238,10 @@ a check has run, and what it gave, is kept in the run records and not here.
        clocked about 170 ps ahead of them, and the path from ``res_tready``
        to its enable missed setup by 54 ps.
      - serious
-     - Fixed. Each entry is gated in four groups of 36 registers.
-     - top clock tree and setup repair (top run after ``top_grt_r10``)
+     - Open. Each entry is gated in four groups of 36 registers, but after
+       the tree of run r11 the path still missed by 63 ps, because the tree
+       builder hangs the top's clock gates on the partitions' macro branch.
+     - top clock tree and setup repair (top runs r11 and r13)
    * - R3-8
      - Found by the slice's mutant survivors. A bundle meets a merge queue
        two cycles after the room test that admitted it, and the bank issues
