@@ -222,3 +222,7 @@ repeats a slot at entry 9. A later ``--only bench,mutants`` run of the same file
 machine (load 13 to 15) caught 25 of 30: the equivalence proof of mutant 21 stopped early and
 counted as a survivor, where it had finished in 17 s before. The slice's mutant bar therefore
 holds only while the proofs of mutants 21 and 32 finish.
+
+A rerun of the closing-repair stage (its Makefile input had changed) rewrote the slice's
+``eco`` database with nothing to repair, and a third whole run of it gave SIGNOFF PASS again
+(28 checks, the record among them).
