@@ -215,7 +215,6 @@ sources.VSS = [
   ["M9", 112.000, 74.000], ["M9", 112.000, 77.000], ["M9", 112.000, 80.000], ["M9", 112.000, 83.000], ["M9", 112.000, 86.000],
   ["M9", 120.000, 74.000], ["M9", 120.000, 77.000], ["M9", 120.000, 80.000], ["M9", 120.000, 83.000], ["M9", 120.000, 86.000],
   ["M9", 128.000, 74.000], ["M9", 128.000, 77.000], ["M9", 128.000, 80.000], ["M9", 128.000, 83.000], ["M9", 128.000, 86.000],
-  ["M9", 112.000, 114.000], ["M9", 112.000, 117.000], ["M9", 112.000, 120.000], ["M9", 112.000, 123.000], ["M9", 112.000, 126.000],
   ["M9", 120.000, 114.000], ["M9", 120.000, 117.000], ["M9", 120.000, 120.000], ["M9", 120.000, 123.000], ["M9", 120.000, 126.000],
   ["M9", 128.000, 114.000], ["M9", 128.000, 117.000], ["M9", 128.000, 120.000], ["M9", 128.000, 123.000], ["M9", 128.000, 126.000],
   ["M9", 112.000, 154.000], ["M9", 112.000, 157.000], ["M9", 112.000, 160.000], ["M9", 112.000, 163.000], ["M9", 112.000, 166.000],

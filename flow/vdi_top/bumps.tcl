@@ -10,6 +10,16 @@ set reach [expr {$top_outline(keepout_half) + $top_outline(keepout_halo)}]
 set keepout [list [expr {$top_outline(keepout_x) - $reach}] [expr {$top_outline(keepout_y) - $reach}] \
   [expr {$top_outline(keepout_x) + $reach}] [expr {$top_outline(keepout_y) + $reach}]]
 
+# The mesh's straps stop short of the keep-out, so a source point within 2 um of it lies on no
+# strap (a VSS point at (112, 114) stopped the drop analysis in top run r13).
+set strap_clearance 2.0
+
+proc near_keepout {x y} {
+  lassign $::keepout llx lly urx ury
+  set margin $::strap_clearance
+  return [expr {$x > $llx - $margin && $x < $urx + $margin && $y > $lly - $margin && $y < $ury + $margin}]
+}
+
 proc overlaps_keepout {x y} {
   lassign $::keepout llx lly urx ury
   return [expr {$x + $::pad_half > $llx && $x - $::pad_half < $urx && $y + $::pad_half > $lly && $y - $::pad_half < $ury}]
@@ -33,7 +43,9 @@ foreach {net first} {VDD 20.0 VSS 40.0} {
       incr bumps
       foreach strap [list [expr {$x - $mesh_pitch}] $x [expr {$x + $mesh_pitch}]] {
         foreach step $point_steps {
-          lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step}]]
+          if {![near_keepout $strap [expr {$y + $step}]]} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step}]]
+          }
         }
       }
     }

@@ -25,8 +25,8 @@ PASS. The front end misses setup by 8.1 ps on two paths from an SRAM output
 and VSS drop by 0.029 points (`frontend_route_r14`). The top is routed to GDS
 with no router marker (`top_route_r13`). Its whole run on the closing
 repair's database misses setup by 1.00 ns, hold by 107 ps, slew and port
-skew, has five open nets and one short into a slice, and stops on a bump
-point off the mesh. Flat timing of the whole chip reads the same misses.
+skew, has five open nets and one short into a slice, and VSS drops 2.81%
+against 2.25%. Flat timing of the whole chip reads the same misses.
 Open items, with their figures and
 causes, are listed in `signoff/pending`. The RTL is frozen at commit
 `7863861` (`runs/records/rtl_freeze.rst`).
@@ -48,7 +48,7 @@ file are timed on typical-only views, so their figures are estimates.
 | Utilization | slice 54%, front end 47% | placed 53.4% and 48.1%; finished 69.6% and 75.7% | `slice_place_r6`, `frontend_place_r8`, `slice_route_r10`, `frontend_route_r14` |
 | Channels | at most 12 um | 11.6 um | `make check-floorplan-vdi_top` |
 | Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | partitions routed on M1-M6 with no router marker; top routed on M2-M7 with no router marker, 5 nets left open by its closing repair | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
-| Static IR drop | 0.75% per partition, 2.25% top | slice 0.70%, front end 0.779% (VSS); top not measured (a VSS bump point lies off the mesh) | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
+| Static IR drop | 0.75% per partition, 2.25% top | slice 0.70%, front end 0.779% (VSS); top VSS 2.81% (`signoff run --only ir` on the closing-repair database) | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
 | DRC and LVS | the kit's deck, no marker | slice and front end pass; top DRC passes, LVS 1 short and 5 opens | `slice_route_r10`, `frontend_route_r14`, `top_route_r13` |
 | Spare cells | about 2%, a full set within 25 um | placed by the flow: slice 2.29%, front end 2.28%, top 4.64%; finished partitions 1.37% and 1.25% (reach 14.3 and 16.4 um) | `make check-spares` |
 | Scan | every flop on a chain, each domain its own | 7 chains at the top, 2,929 flops a slice, 2,748 front end, shifted through | `make check-scan` |
