@@ -258,6 +258,18 @@ a check has run, and what it gave, is kept in the run records and not here.
      - ``test=fill`` in
        ``make bench`` (entry 15 reached; sign-off runs the same bursts inside
        ``test=fence``), slice and top mutants
+   * - R4-1
+     - Found by the top's whole sign-off run on top_route_r16. The shifting
+       result buffer moved every entry on a pop, so ``res_tready`` (500 ps
+       outside) fanned out to the data selects of all 432 buffer registers,
+       and setup missed by 119.7 ps at SS on 468 endpoints.
+     - serious
+     - Fixed after the freeze (RTL freeze record, "Result buffer as a
+       ring"). The entries stay in place under one-hot write and read
+       pointers, and ``res_tready`` reaches only the pointers, the valid
+       flags and the ``res_tvalid`` flop.
+     - lockstep simulation in the change's review, ``make bench``, the
+       room assertion on a planted request rule, the top's next run
    * - RB-1
      - Found by the review of the Rev B plan. The Rev B arbiter joins the
        four banks' requests and queue heads into one decision and returns it

@@ -251,10 +251,12 @@ These rules give the outcome wherever requests meet on one count or port.
   shares the slot is in them.
 * Read-port arbitration in each accumulator bank (Rev A): a drain read wins
   the bank's read port against an increment. Rev B: once every bank of the
-  slice has passed its fence for the drained slot, the drain takes all four
-  read ports in one cycle, and an increment wins unless the drain has already
-  lost seven cycles, so the drain is granted within eight. Either way the
-  drained counts are the same. Only the timing differs.
+  slice has passed its fence for the drained slot (cycle c), the drain takes
+  all four read ports together, one cycle after the decision. It is decided
+  in the first cycle from c on in which no bank has an increment waiting, and
+  in cycle c + 6 at the latest, so the drain is granted in cycle c + 1 when
+  the banks are quiet and by cycle c + 7 under a back-to-back hot spot.
+  Either way the drained counts are the same. Only the timing differs.
 * A register access to the map against lookups in one bank: both are
   performed, in an order that is free (see above).
 * A start write against traffic: see "Idle and start".

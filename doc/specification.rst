@@ -272,7 +272,7 @@ may drain. No handshake per position crosses the die. The drain controller
 takes position B once that pointer has reached it and asks slice ``B[1:0]``
 for slot ``B[8:2]``. The slice returns 256 bits as two 128-bit beats in
 consecutive cycles and clears the slot. The drain controller sends a request
-only when the result skid buffer can take both beats. The top sends beat 0
+only when the result buffer can take both beats. The top sends beat 0
 and beat 1 (with ``res_tlast``), both with ``res_tuser`` equal to the tag,
 then advances B and returns it to the tracker.
 
@@ -399,9 +399,16 @@ stay in the tree.
 
 A clock gate's enable must settle before the gate's clock edge, which the tree
 brings ahead of its registers, so no gate enable comes from a port with a large
-outside delay. The result buffer's gates are enabled from flops for every
-cycle in which an entry can load, and ``res_tready`` (500 ps outside) reaches
-only the data selects of the buffer's registers.
+outside delay. The result buffer is a ring of three entries. A beat is written
+into the entry under a one-hot write pointer, through that entry's four clock
+gates, whose enable is the capture flag and the pointer (both flops), and it
+stays there until it is sent. The stream shows the entry under a one-hot read
+pointer through an AND-OR. ``res_tready`` (500 ps outside) therefore reaches
+only the read pointer, the three valid flags and the ``res_tvalid`` flop, each
+through one gate and a select, and never a data register. While ``res_tvalid``
+is low the data ports show the entry under the read pointer, which may be an
+old beat. The entries hold their beats only while ``scan_en`` is low, because
+their registers load at every edge of an open gate.
 
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both
 clocks at 10 ns). Every flop is scanned. The flow swaps flops to ``SDFHx*``
@@ -639,7 +646,7 @@ width and height.
      - no cells, macros, routing or supply on any layer
    * - band east of the keep-out
      - to the east edge
-     - drain controller, drain mux, result skid buffer, register block and its
+     - drain controller, drain mux, result buffer, register block and its
        crossing, result pins on the east edge
    * - ``u_slice0``, ``u_slice2``
      - north of the band, west to east

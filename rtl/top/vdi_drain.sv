@@ -83,15 +83,14 @@ module vdi_drain (
   logic        busy;
   logic [15:0] pointer_ahead;
   logic        room;
+  logic [DEPTH-1:0] entry_valid;
   logic        request;
   logic        capture_valid;
   logic        capture_last;
   logic [127:0] capture_data;
   logic [15:0] capture_tag;
-  logic        entry_valid [DEPTH];
 
   assign pointer_ahead = pointer_copy - base;
-  assign room = !entry_valid[1];
   assign request = !busy & !start_load & !pointer_ahead[15] & drn_ready[base[1:0]] & room;
 
   always_ff @(posedge clk) begin
@@ -163,118 +162,94 @@ module vdi_drain (
   end
 
   // RESULT BUFFER
-  // Entry 0 drives the stream. A request is made only while entry 1 is empty,
-  // so both beats of a drain always find room. The last flags are reset with the
-  // valid flags, so that res_tlast is known from reset on.
-  logic [BEAT_WIDTH-1:0] capture_beat;
-  logic                  pop;
-  logic                  shifted_valid [DEPTH];
-  logic                  entry_push [DEPTH];
-  logic                  entry_load [DEPTH];
-  logic [GATE_GROUPS-1:0] entry_clk [DEPTH];
-  logic                  entry_last [DEPTH];
+  // Three entries in a ring. A beat stays in the entry that it was written to
+  // until it is sent, so res_tready moves only the read pointer and the valid
+  // flags, never the data. A request is made only while at most one entry is
+  // full, so both beats of a drain always find room.
+  logic [BEAT_WIDTH-1:0]            capture_beat;
+  logic                             push;
+  logic                             pop;
+  logic [DEPTH-1:0]                 write_select;
+  logic [DEPTH-1:0]                 read_select;
+  logic [DEPTH-1:0]                 entry_last;
+  logic [DEPTH-1:0][BEAT_WIDTH-1:0] entry_beat;
+  logic [BEAT_WIDTH-1:0]            head_beat;
+  logic                             head_valid;
 
   assign capture_beat = {capture_tag, capture_data};
-  assign pop = entry_valid[0] & res_tready;
+  assign push = capture_valid;
+  assign pop = head_valid & res_tready;
+  assign room = (entry_valid & (entry_valid - DEPTH'(1))) == '0;   // at most one entry full
 
-  always_comb begin
-    for (int j = 0; j < DEPTH; j++) begin
-      if (j < DEPTH - 1) begin
-        shifted_valid[j] = pop ? entry_valid[j+1] : entry_valid[j];
-      end else begin
-        shifted_valid[j] = pop ? 1'b0 : entry_valid[j];
-      end
-    end
-    for (int j = 0; j < DEPTH; j++) begin
-      if (j == 0) begin
-        entry_push[j] = capture_valid & !shifted_valid[j];
-      end else begin
-        entry_push[j] = capture_valid & !shifted_valid[j] & shifted_valid[j-1];
-      end
-      entry_load[j] = entry_push[j] | (pop & shifted_valid[j]);
-    end
-  end
-
+  // res_tready comes last in each next state, through one gate and a select.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int j = 0; j < DEPTH; j++) begin
-        entry_valid[j] <= 1'b0;
-        entry_last[j]  <= 1'b0;
-      end
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      entry_valid  <= '0;
+      entry_last   <= '0;
+      head_valid   <= 1'b0;
     end else begin
+      if (push) begin
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
+      end
+      if (pop) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      entry_valid <= (entry_valid | ({DEPTH{push}} & write_select)) & ~({DEPTH{pop}} & read_select);
+      head_valid  <= pop ? (!room | push) : (head_valid | push);
       for (int j = 0; j < DEPTH; j++) begin
-        entry_valid[j] <= shifted_valid[j] | entry_push[j];
-      end
-      entry_last[0] <= entry_push[0] ? capture_last : (pop ? entry_last[1] : entry_last[0]);
-      entry_last[1] <= entry_push[1] ? capture_last : (pop ? entry_last[2] : entry_last[1]);
-      entry_last[2] <= entry_push[2] ? capture_last : entry_last[2];
-    end
-  end
-
-  logic [BEAT_WIDTH-1:0] head_beat;
-  logic                  gate_enable [DEPTH];
-
-  // Each entry is gated in four groups of 36 registers. The gates are enabled from flops
-  // alone, for every cycle in which the entry may load, because res_tready arrives too late
-  // for a gate that the tree clocks ahead of its registers. The registers then select
-  // between load and hold themselves.
-  always_comb begin
-    for (int j = 0; j < DEPTH; j++) begin
-      if (j < DEPTH - 1) begin
-        gate_enable[j] = capture_valid | entry_valid[j+1];
-      end else begin
-        gate_enable[j] = capture_valid;
+        if (push & write_select[j]) begin
+          entry_last[j] <= capture_last;
+        end
       end
     end
   end
 
+  // Each entry is gated in four groups of 36 registers, enabled from flops only.
+  // The registers load at every gated edge and have no select of their own, so
+  // an entry holds its beat only while scan_en is low.
   for (genvar j = 0; j < DEPTH; j++) begin : g_entry
     for (genvar g = 0; g < GATE_GROUPS; g++) begin : g_group
+      logic                   word_clk;
+      logic [GROUP_WIDTH-1:0] word;
+
       vdi_clock_gate u_gate (
         .clk      (clk),
-        .enable   (gate_enable[j]),
+        .enable   (push & write_select[j]),
         .scan_en  (scan_en),
-        .gated_clk(entry_clk[j][g])
+        .gated_clk(word_clk)
       );
+
+      always_ff @(posedge word_clk) begin
+        word <= capture_beat[g*GROUP_WIDTH +: GROUP_WIDTH];
+      end
+
+      assign entry_beat[j][g*GROUP_WIDTH +: GROUP_WIDTH] = word;
     end
   end
 
-  for (genvar g = 0; g < GATE_GROUPS; g++) begin : g_beat
-    logic [GROUP_WIDTH-1:0] beat;
-    logic [GROUP_WIDTH-1:0] head;
-    logic [GROUP_WIDTH-1:0] middle;
-    logic [GROUP_WIDTH-1:0] tail;
-
-    assign beat = capture_beat[g*GROUP_WIDTH +: GROUP_WIDTH];
-
-    always_ff @(posedge entry_clk[0][g]) begin
-      if (entry_push[0]) begin
-        head <= beat;
-      end else if (entry_load[0]) begin
-        head <= middle;
-      end
+  // READ SELECT
+  always_comb begin
+    head_beat = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      head_beat = head_beat | ({BEAT_WIDTH{read_select[j]}} & entry_beat[j]);
     end
-
-    always_ff @(posedge entry_clk[1][g]) begin
-      if (entry_push[1]) begin
-        middle <= beat;
-      end else if (entry_load[1]) begin
-        middle <= tail;
-      end
-    end
-
-    always_ff @(posedge entry_clk[2][g]) begin
-      if (entry_push[2]) begin
-        tail <= beat;
-      end
-    end
-
-    assign head_beat[g*GROUP_WIDTH +: GROUP_WIDTH] = head;
   end
 
-  assign res_tvalid = entry_valid[0];
-  assign active = busy | entry_valid[0];
-  assign res_tlast = entry_last[0];
+  // ROOM CHECK
+  // No beat may find its entry full. The check waits for one-hot pointers,
+  // because before the first core reset (or after a scan load) the flops hold
+  // any pattern.
+  always @(posedge clk) begin
+    if (rst_n & !scan_en & (write_select != '0) & ((write_select & (write_select - DEPTH'(1))) == '0)) begin
+      assert (!(push & |(entry_valid & write_select)));
+    end
+  end
+
+  assign res_tvalid = head_valid;
+  assign active = busy | (|entry_valid);
+  assign res_tlast = |(read_select & entry_last);
   assign {res_tuser, res_tdata} = head_beat;
 
 endmodule

@@ -86,6 +86,49 @@ in every cycle, and two planted faults in the enables showed 310 and 10,055 diff
 timing of the new path (432 data selects in place of 12 gate enables) is judged by the top's
 next run.
 
+Result buffer as a ring (R4-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason: the top's whole run of top_route_r16 missed setup at SS by 119.7 ps on 468 endpoints,
+every one a result-buffer register fed from ``res_tready`` through the shifting buffer's data
+selects (review row R4-1). The fan-out from one input with 500 ps of outside delay to 432
+selects does not fit in what is left of the cycle, and three layouts (r13, r14, r16) and a
+useful-skew trial did not close it.
+
+Change: the three entries no longer move. A beat is written into the entry under a one-hot
+write pointer, through that entry's four clock gates (enable ``capture_valid`` and the pointer,
+both flops), and the registers load at every gated edge with no select. The stream reads the
+entry under a one-hot read pointer through an AND-OR. ``res_tready`` reaches only the read
+pointer, the valid flags and the ``res_tvalid`` flop, with the ready last in each next state.
+The request rule keeps its count (at most one entry full), and a simulation assertion requires
+that no beat finds its entry full.
+
+Review outcome: four faults, all taken into the RTL before it was written. The reviewer's
+lockstep simulation of the present and proposed drains (16 runs of 50,000 cycles with 1 to
+90% stalls, random core resets and up to 435 start writes a run, then 12 more with long
+stalls) matched on every control port in every cycle and on the data ports whenever
+``res_tvalid`` was high. The findings:
+
+* ``res_tvalid`` as its own flop needs the synchronous reset, or it stays high for a cycle
+  after a reset is seen (a planted copy broke Interface, Resets). It is reset with the flags.
+* The data ports differ from the shifting buffer's while ``res_tvalid`` is low (they show the
+  entry under the read pointer, possibly never written). The stream rules allow it and the
+  specification now says so; a lockstep check compares data only while the beat is valid.
+* With ``scan_en`` high in the middle of traffic the open gates reload a waiting entry. The
+  interface holds ``scan_en`` low in function, and the specification states the dependence.
+* A push into the entry popped in the same cycle can never happen under the request rule, so
+  the assertion is the strict form (no push finds its entry valid, pop or not).
+
+The reviewer also advised writing the ``res_tvalid`` next state with ``res_tready`` last
+(one AND and one select), which the RTL does. The output paths gain the read-pointer fan-out
+and one AND-OR; the review estimated +80 to +120 ps left of today's +233 ps on ``res_tdata``.
+Both are judged by the top's next run.
+
+Checks on the RTL: the 13 runs of ``make bench`` pass (``lane_words_per_cycle`` 4.0000,
+``events_per_cycle`` 3.9378). A planted request rule that allows two full entries fails
+``test=reg_reset`` on the assertion at 6,128 ns, and without the assertion the same run fails
+on the bench's own check ("result beat changed before it moved").
+
 Queue assertion count (not yet corrected)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
