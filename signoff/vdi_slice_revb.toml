@@ -51,11 +51,11 @@ files = ["build/revb/rtl/common/vdi_ram_256x64.sv", "build/revb/rtl/common/vdi_r
 timescale = "1ns/1ps"
 plusargs = ["+test=aging", "+test=late_event"]
 
-# The drain waits at most seven cycles under a hot spot, and the aging run sees it wait seven.
+# A hot spot delays the drain by at most six cycles past its decision, and the aging run sees six.
 [[goal]]
 figure = "bench_drain_delay_max"
-min = 7
-max = 7
+min = 6
+max = 6
 
 # PORT BUDGETS
 # These follow from the floorplan: 250 ps for a registered output inside its partition and

@@ -95,11 +95,11 @@ files = ["tb/vdi_tb_revb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=aging", "+test=late_event"]
 
-# The drain waits at most seven cycles under a hot spot, and the aging run sees it wait seven.
+# A hot spot delays the drain by at most six cycles past its decision, and the aging run sees six.
 [[goal]]
 figure = "bench_drain_delay_max"
-min = 7
-max = 7
+min = 6
+max = 6
 
 # BUMPS: written by flow/vdi_top/bumps.tcl from the floorplan outline (make top-bumps).
 [power]

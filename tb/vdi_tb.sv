@@ -1586,10 +1586,11 @@ module vdi_tb;
     for (int lane = 0; lane < lane_count; lane++) push(lane, random_event(first, lane));
     push_marker_all(first);
 
-    // Rev B's drain read yields to increments until it has lost seven cycles. Lane 0 sends one
-    // new slot a cycle from the marker on, so the bank's head issues in every cycle and the aged
-    // read lands in the burst. The stream lasts eight cycles longer than the gap, which moves the
-    // read over the burst's last bundles within the same sweep.
+    // Rev B's drain read waits while any bank of the slice has an increment waiting, and is
+    // granted at the latest seven cycles after the drain is ready. Lane 0 sends one new slot a
+    // cycle from the marker on, so the bank's head issues in every cycle and the read is granted
+    // in that seventh cycle, inside the burst. The stream lasts eight cycles longer than the gap,
+    // which moves the read over the burst's last bundles within the same sweep.
     if (revb) begin
       for (int n = 0; n < gap + 8; n++) begin
         for (int lane = 0; lane < lane_count; lane++) push(lane, random_event((lane == 0) ? first + 16'd68 : first + 16'd1, lane));

@@ -10,7 +10,8 @@ module vdi_tb_revb;
   localparam logic [11:0] ADDR_REGION  = 12'h100;
   localparam logic [11:0] ADDR_MAP     = 12'h800;
 
-  localparam int AGING_LIMIT   = 7;       // cycles a drain may lose before it wins
+  localparam int AGING_LIMIT   = 6;       // most cycles a hot spot can add to a drain
+  localparam int REVA_LATENCY  = 23;      // Rev A, marker to first beat with no hot spot
   localparam int HOT_AHEAD      = 16;      // hot-spot words ahead of the closing marker
   localparam int HOT_GAP       = 6;       // cycles from the closing marker to the rest of the hot spot
   localparam int AGING_STEPS   = 26;      // hot-spot lengths after the marker, 0 to 25
@@ -327,10 +328,14 @@ module vdi_tb_revb;
   // which lies in the same slice and the same bank at the next slot. The hot spot pauses for
   // a few cycles after the closing marker, because events that the block takes while the
   // position closes still count toward its fence and would hold the drain for another reason.
-  // Its length after the pause grows by one each trial. Once the drain asks for the read ports
-  // it loses one cycle to each increment, until it has lost seven. So the first result beat of
-  // S comes later by the cycles of overlap, up to seven, and no later however long the hot spot
-  // lasts. Rev A's drain never waits.
+  // Its length after the pause grows by one each trial, and the trials whose hot spot ends
+  // before the drain is ready give the shortest latency. Each further cycle of hot spot delays
+  // the drain by one, up to six, because the drain is decided in the first cycle without an
+  // increment and in the seventh cycle at the latest. Rev A's drain never waits.
+  //
+  // The decision costs a quiet drain one cycle against Rev A, which relative delays cannot
+  // show, so the quiet latency is held to REVA_LATENCY + 1. REVA_LATENCY is what this run
+  // measures on Rev A's RTL (make revb-tb-reva), where every trial is quiet.
   task automatic run_aging();
     logic [15:0] start = base;
     longint      marker_edge [AGING_STEPS];
@@ -338,8 +343,9 @@ module vdi_tb_revb;
     int          delay [AGING_STEPS];
     int          least;
     int          most;
-    int          ramp_start;
-    int          ramp_end;
+    int          quiet;
+    int          overlap;
+    int          expected;
     longint      due;
 
     for (int step = 0; step < AGING_STEPS; step++) begin
@@ -367,44 +373,50 @@ module vdi_tb_revb;
       start = start + 16'd8;
     end
 
+    // Delays against the quickest trial. The last trial without a delay is the last one whose
+    // hot spot missed the drain, and each later trial adds one cycle of hot spot to its wait.
     least = int'(latency[0]);
     for (int step = 0; step < AGING_STEPS; step++) least = (int'(latency[step]) < least) ? int'(latency[step]) : least;
+    quiet = 0;
     for (int step = 0; step < AGING_STEPS; step++) begin
       delay[step] = int'(latency[step]) - least;
-      $display("aging: hot spot of %0d events, first beat %0d cycles after the marker, drain delayed %0d",
-               step, latency[step], delay[step]);
+      if (delay[step] == 0) quiet = step;
+    end
+    for (int step = 0; step < AGING_STEPS; step++) begin
+      $display("aging: hot spot of %0d events, %0d of them in the drain's wait, first beat %0d cycles after the marker, drain delayed %0d",
+               step, (step > quiet) ? step - quiet : 0, latency[step], delay[step]);
     end
 
-    // The delays must rise by one per trial from 0 to the limit and then stay there, with at
-    // least three trials (a drain that lost seven, eight and nine cycles) at the limit.
-    ramp_start = -1;
-    ramp_end = -1;
-    for (int step = 0; step < AGING_STEPS; step++) begin
-      if (delay[step] == 0) ramp_start = step;
-      if (delay[step] == AGING_LIMIT && ramp_end < 0) ramp_end = step;
+    // QUIET DRAIN
+    if (least != REVA_LATENCY + 1) begin
+      fail($sformatf("a drain without a hot spot left %0d cycles after the marker, expected %0d (Rev A %0d, and one cycle for the decision)",
+                     least, REVA_LATENCY + 1, REVA_LATENCY));
     end
-    if (ramp_end < 0) begin
-      fail($sformatf("the drain never waited %0d cycles under the hot spot", AGING_LIMIT));
-    end else if (ramp_start < 0 || ramp_start >= ramp_end) begin
-      fail("no trial without a drain delay ahead of the longest delay");
-    end else begin
-      if (ramp_end - ramp_start != AGING_LIMIT) begin
-        fail($sformatf("the delay rose from 0 to %0d over %0d trials", AGING_LIMIT, ramp_end - ramp_start));
-      end
-      for (int step = ramp_start; step <= ramp_end; step++) begin
-        if (delay[step] != step - ramp_start) fail($sformatf("trial %0d: delay %0d, expected %0d", step, delay[step], step - ramp_start));
-      end
-      for (int step = ramp_end; step < AGING_STEPS; step++) begin
-        if (delay[step] != AGING_LIMIT) fail($sformatf("trial %0d: delay %0d past the limit of %0d", step, delay[step], AGING_LIMIT));
-      end
-      if (AGING_STEPS - ramp_end < 3) fail("fewer than three trials at the limit");
-      for (int step = 0; step < ramp_start; step++) begin
-        if (delay[step] != 0) fail($sformatf("trial %0d: delay %0d before the hot spot reached the drain", step, delay[step]));
+
+    // DELAY UNDER THE HOT SPOT
+    // The delay rises by one per cycle of hot spot from 0 to the limit and then stays there.
+    // Hot spots of seven, eight and nine cycles must be among the trials.
+    for (int step = 0; step < quiet; step++) begin
+      if (delay[step] != 0) fail($sformatf("trial %0d: delay %0d before the hot spot reached the drain", step, delay[step]));
+    end
+    for (int step = quiet + 1; step < AGING_STEPS; step++) begin
+      overlap = step - quiet;
+      expected = (overlap < AGING_LIMIT) ? overlap : AGING_LIMIT;
+      if (delay[step] != expected) begin
+        fail($sformatf("trial %0d: %0d cycles of hot spot delayed the drain by %0d, expected %0d", step, overlap, delay[step], expected));
       end
     end
+    if (AGING_STEPS - 1 - quiet < 9) begin
+      fail($sformatf("the hot spot covered at most %0d cycles of the drain's wait, fewer than nine", AGING_STEPS - 1 - quiet));
+    end else if (latency[quiet + 7] != latency[quiet + 8] || latency[quiet + 8] != latency[quiet + 9]) begin
+      fail($sformatf("hot spots of 7, 8 and 9 cycles gave first beats %0d, %0d and %0d cycles after the marker",
+                     latency[quiet + 7], latency[quiet + 8], latency[quiet + 9]));
+    end
+
     most = 0;
     for (int step = 0; step < AGING_STEPS; step++) most = (delay[step] > most) ? delay[step] : most;
     $display("FIGURE drain_delay_max %0d", most);
+    $display("FIGURE drain_latency_quiet %0d", least);
   endtask
 
   // LATE EVENT

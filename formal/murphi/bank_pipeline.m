@@ -4,7 +4,7 @@ const
   MAX_INPUT: 2;             -- increment of one input entry
   ENTRY_MAX: 3;             -- largest increment an entry holds
   WORD_MOD: 4;              -- counts wrap, as the 32-bit counts do
-  WAIT_LIMIT: 7;            -- Rev B wait count at which a drain wins
+  WAIT_LIMIT: 6;            -- Rev B wait count at which the drain is decided
   BOUND_A: 8;               -- cycles from drain request to drained word
   BOUND_B: 15;
 
@@ -14,7 +14,7 @@ const
   FORWARD_WRITTEN: true;    -- add takes the word written a cycle ago
   READ_BYPASS: true;        -- a read of the slot being written takes the new word
   SLOT_FENCE: true;         -- a drain waits for every operation on its slot
-  REV_B_LIMIT: true;        -- a Rev B drain wins once it has waited
+  REV_B_LIMIT: true;        -- a Rev B drain is decided once it has waited
 
 type
   Slot: 0..SLOTS-1;
@@ -63,6 +63,7 @@ var
   drainIssued: boolean;
   drainSlot: Slot;
   drainWait: 0..WAIT_LIMIT;
+  drainDecided: boolean;    -- Rev B decision register, the grant follows it
 
   -- CHECKER STATE
   position: array[Slot] of Word;
@@ -169,6 +170,7 @@ ruleset in0: Input; in1: Input; request: 0..SLOTS; otherWants: boolean do
     headWants: boolean;
     drainReady: boolean;
     drainWins: boolean;
+    decide: boolean;
     headIssues: boolean;
     issue: Operation;
     nextWrite: WriteStage;
@@ -180,11 +182,16 @@ ruleset in0: Input; in1: Input; request: 0..SLOTS; otherWants: boolean do
     -- READ PORT ARBITRATION
     headWants := queueCount > 0;
     drainReady := drainPending & !drainIssued & FenceClear(drainSlot);
+    -- Rev B decides in the first ready cycle with no head waiting in any bank, or once the
+    -- wait count reaches its limit, and grants in the next cycle. Heads issue in the decision
+    -- cycle itself.
     if revision = REV_A then
       drainWins := drainReady;
+      decide := false;
     else
-      drainWins := drainReady
-                   & (!(headWants | otherWants) | (REV_B_LIMIT & drainWait = WAIT_LIMIT));
+      drainWins := drainDecided;
+      decide := drainReady & !drainDecided
+                & (!(headWants | otherWants) | (REV_B_LIMIT & drainWait = WAIT_LIMIT));
     end;
     headIssues := headWants & !drainWins;
 
@@ -276,6 +283,10 @@ ruleset in0: Input; in1: Input; request: 0..SLOTS; otherWants: boolean do
     -- DRAIN CONTROL
     if drainWins then
       drainIssued := true;
+      drainDecided := false;
+    elsif decide then
+      drainDecided := true;
+      drainWait := 0;
     elsif drainReady & revision = REV_B & drainWait < WAIT_LIMIT then
       drainWait := drainWait + 1;
     end;
@@ -325,6 +336,7 @@ ruleset r: Revision do
     drainIssued := false;
     undefine drainSlot;
     drainWait := 0;
+    drainDecided := false;
     undefine closedTotal;
     drainAge := 0;
   end;
