@@ -205,14 +205,15 @@ threads each. The logs are in ``build/model/``.
      - no error
      - 4,708,240
      - 21,645,360
-     - 206 s
+     - 196 s
    * - Bank pipeline, Rev A and Rev B
      - no error
-     - 1,094,644
-     - 10,018,232
-     - 88 s
+     - 963,604
+     - 9,227,384
+     - 85 s
 
-The whole target took 7 min 37 s and exited with status 0. Each design rule below was then turned
+The whole target took 7 min 10 s and exited with status 0 (run with the
+registered Rev B decision below). Each design rule below was then turned
 off in a copy of its model, and the verifier had to fail with the message
 shown. With two threads the number of states explored before the failure
 changes a little from run to run. The figures are from the same run.
@@ -261,9 +262,9 @@ changes a little from run to run. The figures are from the same run.
    * - The slice fence on the drained slot
      - drained word differs from the increments before the close
      - 1,827
-   * - Rev B: a drain wins once it has waited
+   * - Rev B: a drain is decided once it has waited
      - drain not finished within its bound
-     - 799,120
+     - 789,865
 
 What the models found
 ---------------------
@@ -321,9 +322,16 @@ the models. Each one should be carried into the specification and the RTL.
 * The drain is an operation in the read-modify-write pipeline. It reads
   through the same forwarding, and its clear uses the write cycle that its
   own read left free, so the write port never sees two writes in one cycle.
-* The Rev B wait counter counts the cycles in which the drain is past its
-  slot fence and loses the read port. At 7 the drain wins, so it loses at
-  most seven times. Any bank's head makes the drain wait, because the
+* Rev B's arbitration is a decision register. In each cycle in which the
+  drain is past its slot fence and not yet decided, it is decided when no
+  head in any bank wants the read port, or when the wait count has reached
+  6, and the count rises by one in every other such cycle. The drain takes
+  the read port in the cycle after the decision, and heads still issue in
+  the decision cycle. A drain on quiet banks is therefore read one cycle
+  later than in Rev A, and a drain under a hot spot seven cycles after it is
+  ready. The bounds stay at 8 cycles from request to drained word in Rev A
+  and 15 in Rev B, and both are still the tightest that pass (14 fails in a
+  Rev B trace, 7 in a Rev A one). Any bank's head makes the drain wait, because the
   arbiter serves the four banks of the slice together. The drain then reads
   all four banks in one cycle, their words arrive together, and the two
   beats leave as in Rev A. A per-bank choice would need a buffer for the

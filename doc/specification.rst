@@ -1415,3 +1415,65 @@ would still pass.
 The register-file model starts with random contents and returns random data
 on a cycle without a read. A missing clear after power-up therefore shows as
 wrong counts in any run that checks results.
+
+Rev B testbench
+~~~~~~~~~~~~~~~
+
+Rev B has a bench of its own (``tb/vdi_tb_revb.sv``) that drives the block only through its
+ports. ``make revb-tb`` runs it on the patched copy of the RTL, and ``make revb-tb-reva``
+requires both of its runs to fail on Rev A's RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``test=aging``
+     - drain latency against the length of an increment hot spot in the drained slice
+   * - ``test=late_event``
+     - ``STATUS.late_event`` set by a late drop, kept by a write of 0, cleared by a write
+       of 1, a drop at each cycle around a clearing write, and the core reset
+
+In ``test=aging`` each trial closes position S while lane 0 sends one event a cycle to
+position S + 4, which lies in the same bank of the same slice at the next slot. The hot spot
+pauses for six cycles after the closing marker and then lasts one cycle longer in each of 26
+trials. The trials whose hot spot ends before the drain is ready give the shortest latency
+from the marker to the first result beat. Counting from the last of them, a hot spot that
+covers n cycles of the drain's wait must delay the first beat by n cycles up to 6, and by 6
+for every longer hot spot. Hot spots of 7, 8 and 9 cycles must be among the trials and must
+give the same latency.
+
+Relative delays cannot show the cycle that the decision costs a drain on quiet banks. The run
+therefore also requires the quiet latency to be one cycle more than Rev A's. Rev A's figure
+(23 cycles) is what the same run measures on Rev A's RTL, and it is a constant of the bench,
+so it must be measured again if Rev A's drain path ever changes.
+
+.. list-table:: ``test=aging``, first beat after the closing marker
+   :header-rows: 1
+
+   * - RTL
+     - Quiet
+     - Largest delay
+     - Result
+   * - Rev B patched copy (``make revb-tb``)
+     - 24
+     - 6
+     - pass
+   * - Rev A (``make revb-tb-reva``)
+     - 23
+     - 0
+     - fails, as required
+   * - Rev B with the decision at a count of 5
+     - 24
+     - 5
+     - fails
+   * - Rev B with the decision at a count of 7
+     - 24
+     - 7
+     - fails
+
+The main bench runs on the patched copy with ``+revb`` (``make revb-bench``). Its fill bursts
+needed no change for the registered decision. Lane 0 sends an increment to the bank in every
+cycle from the closing marker on, so a head waits in every cycle and the drain is read seven
+cycles after it is ready, which is where the bursts were already placed. ``make revb-bench``
+passed all 13 runs, and ``test=fill`` saw entry 15 valid in all 16 banks.
