@@ -83,3 +83,6 @@ top_route_r16,vdi_top,detailed route (as r15; committed scripts; 0 router marker
 top_eco_r16,vdi_top,closing repair through make (177 cells; 1667 nets routed again; 0 router markers),-111.3 (placement estimate for new nets),not recorded,-34.0 (same estimate),0,0,2723.5 own cells,not recorded,2026-12-26
 top_route_r16,vdi_top,whole sign-off run after the closing repair (FAIL: setup; control mutants; pending rows that no longer fail),-119.7,-25190,3.3,0,0,2518.6 own cells,17841 placed,2026-12-26
 chip_flat_r16,chip,flat timing (func SS; FF setup +87.2 and hold +14.2),-212.4,-32245.4,16.6,not run,not run,not recorded,118788 all levels,2026-12-26
+top_grt_r17,vdi_top,global route (ring result buffer; views of slice_route_r11 and frontend_route_r15),28.0,not recorded,18.0,0,not run,not recorded,not recorded,2026-12-26
+top_route_r17,vdi_top,whole sign-off run after the closing repair (FAIL: clock slew 66.6 ps at TT on a 40-flop leaf; levels before the partitions' runs on the new RTL; control mutants),18.4,0.0,7.7,0,0,2453.1 own cells,12173 synthesized,2026-12-26
+top_grt_r18,vdi_top,global route (leaves capped at 24 flops when stray flops join them),30.1,not recorded,18.0,0,not run,not recorded,not recorded,2026-12-26

@@ -17,6 +17,8 @@ export CTS_TREE_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_cl
   -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_buffer BUFx16f_ASAP7_75t_L -apply_ndr none -no_insertion_delay
 export GATE_DIRECT_FLOPS = 8
+# A leaf takes at most as many flops as the tree builder's clusters when stray flops join it.
+export LEAF_MAX_FLOPS = 24
 export GATE_DIRECT_MASTER = ICGx4_ASAP7_75t_R
 # Alignment, at the slow corner without derates. A delay buffer is counted at 24 ps and each trim
 # buffer at the ps after it, from the slow Liberty at 1.4 to 2.9 fF, so a group lands within about

@@ -337,16 +337,22 @@ foreach iterm $::partition_pins {
 }
 # FLOPS ON BRANCH NETS
 # The tree builder hangs a stray flop straight on a net that also drives buffers, a stage early.
-# Such a flop moves to the nearest net that drives flops only.
+# Such a flop moves to the nearest net that drives flops only and has fewer than LEAF_MAX_FLOPS,
+# or else to a new sibling of the nearest leaf. Without that bound r17 put 40 flops on one leaf
+# of the band, whose far pins then saw 67 ps of clock slew at every corner.
 set moved 0
+set kept 0
+set split 0
 dict for {zone root} $::zone_roots {
     set leaves {}
     set branches {}
+    set load [dict create]
     foreach net [tree_nets [output_net $root]] {
         set kinds [lsort -unique [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal]
             ? ([string match BUF* [[[$iterm getInst] getMaster] getName]] ? "buffer" : "flop") : [continue]}}]]
         if {$kinds eq "flop"} {
             lappend leaves $net
+            dict set load $net [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
         } elseif {"flop" in $kinds && "buffer" in $kinds} {
             lappend branches $net
         }
@@ -357,16 +363,32 @@ dict for {zone root} $::zone_roots {
             if {![$iterm isInputSignal] || ![string match SDF* [[$inst getMaster] getName]]} {
                 continue
             }
-            set leaf [nearest_net $leaves {*}[center_of [$inst getBBox]]]
-            if {$leaf ne "" && [distance_to $leaf {*}[center_of [$inst getBBox]]] <= $::env(GATE_REACH_UM)} {
-                $iterm disconnect
-                $iterm connect $leaf
-                incr moved
+            lassign [center_of [$inst getBBox]] x y
+            set open [lmap leaf $leaves {expr {[dict get $load $leaf] < $::env(LEAF_MAX_FLOPS) ? $leaf : [continue]}}]
+            set leaf [nearest_net $open $x $y]
+            if {$leaf eq "" || [distance_to $leaf $x $y] > $::env(GATE_REACH_UM)} {
+                set leaf [nearest_net $leaves $x $y]
+                if {$leaf eq "" || [distance_to $leaf $x $y] > $::env(GATE_REACH_UM)} {
+                    incr kept
+                    continue
+                }
+                # A full leaf within reach gets a sibling: a copy of its driver on the same net.
+                set driver [[driver_of $leaf] getInst]
+                set parent [[$driver findITerm A] getNet]
+                set buffer [add_buffer clock_leaf_$split [[$driver getMaster] getName] $parent $x $y]
+                set leaf [output_net $buffer]
+                lappend leaves $leaf
+                dict set load $leaf 0
+                incr split
             }
+            $iterm disconnect
+            $iterm connect $leaf
+            dict incr load $leaf
+            incr moved
         }
     }
 }
-utl::info FLW 969 "Moved $moved flops from branch nets to leaf nets."
+utl::info FLW 969 "Moved $moved flops from branch nets to leaf nets, with $split new leaves; $kept left with no leaf within reach."
 global_connect
 detailed_placement
 estimate_parasitics -placement
