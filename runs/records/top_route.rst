@@ -258,3 +258,56 @@ DRC, LVS                            DRC pass           pass, pass
 ``make clock-tree LEVEL=vdi_top`` reads the top's flops over 510.9 to 559.3 ps at SS (48.3 ps
 against the 47 ps bar) and 59.2 ps at FF, and ``make flat-timing`` reads the whole chip at
 -212.4 ps setup at SS on the same result-buffer paths, with FF and shift passing.
+
+r17 and r18: the ring result buffer
+-----------------------------------
+
+The result buffer became a ring of three entries that never move (RTL freeze record, "Result
+buffer as a ring"), so ``res_tready`` reaches seven flops in place of 432 data selects. The top
+was built again from synthesis on the same partition views (r17). Setup at global routing was
++28.0 ps against -126.8 ps in r15, and the routed block read +18.8 ps before its closing repair.
+r17's whole run passed slack (+18.4 ps at SS; the ``res_tready`` paths +31.9 ps and the
+``res_tdata`` outputs +67.3 ps, where the review had estimated +80 to +120 ps) and hold, but
+failed clock slew::
+
+   FAIL  clocks       14 of 16 items passed, 218 s
+           fail slew/func/TT: 66.63 ps (at most 60), u_drain/pointer_copy[2]$_SDFFE_PN1P_/CLK; 27 of 2305 pins over
+
+The slew was the same at every corner (67.7 ps at FF), so it came from the wire and the load.
+The 27 pins hung on one leaf of the band with 40 flops, where the tree builder had left 24: the
+step that moves stray flops off branch nets had put 16 more on the nearest leaf. That step now
+moves a flop only to a leaf with fewer than 24 flops (``LEAF_MAX_FLOPS``), or else to a new copy
+of the nearest leaf's driver. In r18, rebuilt from the clock tree, that leaf holds 24 flops and
+the largest clock-pin slew is 54.9 ps at TT. r17's levels check also failed, because both
+partitions' whole runs predated the RTL change (``rtl/top/vdi_drain.sv`` is an input of their
+benches). Both were run whole again with ``--record`` on the new RTL and gave SIGNOFF PASS.
+
+r18's whole run ends SIGNOFF OPEN with 28 checks passing. The only open items are the control
+mutants (13 of 20, bar 14; top mutants record) and, following from them, the record::
+
+   PASS  slack        30 of 30 items passed, 63 s
+   PASS  clocks       16 of 16 items passed, 158 s
+   OPEN  mutants      1 of 2 items passed, 1404 s
+   SIGNOFF OPEN vdi_top (not signed off): 28 passed; open: mutants, record
+
+=================================== ================== ==================
+Figure                              r16 (closing rep.) r18 (closing rep.)
+=================================== ================== ==================
+Setup func SS / TT / FF             -119.7 / +28.4 /   +16.3 / +126.9 /
+                                    +109.4 ps          +170.6 ps
+Hold SS / FF                        +16.6 / +3.3 ps    +25.8 / +7.5 ps
+Port skew (SS) / clock slew (TT)    21.4 / 50.7 ps     18.2 / 54.9 ps
+IR drop                             VSS 1.44%          1.44%
+DRC, LVS, router markers            pass, pass, 0      pass, pass, 0
+Own cell area                       2,518.6 um2        2,457.4 um2
+``make clock-tree`` spread SS / FF  48.3 / 59.2 ps     36.6 / 45.7 ps
+``make check-spares``               2.89%, 31.8 um     3.15%, 22.5 um
+``make flat-timing`` func SS        -212.4 ps (494)    -128.2 ps (15)
+=================================== ================== ==================
+
+The flat SS misses of r18 are 15 inputs of the two east slices fed from the front end's output
+registers. Those nets run 220 um from the front end's east edge through the band with no
+repeater, from the front end's BUFx2 port buffer (82 fF, 678 ps of slew at the driver and
+1,136 ps at the slice's pin in the flat timing), while the top's own timing reads them on the
+views as met. r19 gives every top net over 80 um repeaters after placement
+(``TOP_MAX_WIRE_UM``).
