@@ -47,8 +47,6 @@ export POST_GLOBAL_PLACE_TCL = flow/vdi_top/scan_chains.tcl
 # Spare sets go in ahead of detailed placement, two of them beside the register block (u_regs).
 export PRE_DETAIL_PLACE_TCL = flow/common/spares.tcl
 export POST_DETAIL_PLACE_TCL = flow/vdi_top/place_repair.tcl
-# Repeater spacing for nets between partitions, well under the 220 um of the longest.
-export TOP_MAX_WIRE_UM = 80
 
 # SIDES OF THE FRONT END
 # The west strip's cells are fenced during global placement and every net that still crosses

@@ -5,14 +5,6 @@
 source flow/vdi_top/spine.tcl
 chain_crossing_nets {}
 
-# LONG NETS BETWEEN PARTITIONS
-# A partition's view models its output driver into a load at the pin, so a net of 220 um from
-# the front end's east edge to an east slice read as met in the top's own timing and 128 ps
-# short in flat timing (r18). Every net longer than TOP_MAX_WIRE_UM gets repeaters here.
-estimate_parasitics -placement
-repair_design -max_wire_length $::env(TOP_MAX_WIRE_UM)
-detailed_placement
-
 # SETUP REPAIR
 # The stock placement step repairs only slew and capacitance. The band's result buffer and the
 # west strip's ingress are timed here against the partitions' views, then legalized again.
