@@ -311,3 +311,19 @@ repeater, from the front end's BUFx2 port buffer (82 fF, 678 ps of slew at the d
 1,136 ps at the slice's pin in the flat timing), while the top's own timing reads them on the
 views as met. r19 gives every top net over 80 um repeaters after placement
 (``TOP_MAX_WIRE_UM``).
+
+r19: repeaters on the long nets (dropped)
+-----------------------------------------
+
+r19 ran ``repair_design -max_wire_length 80`` after placement. It found 955 long wires and
+inserted 1,331 buffers, and placement timing was repaired to +1.0 ps, but the repair at global
+routing then buffered 51 nets again and could not legalize four of its buffers::
+
+   [INFO RSZ-0038] Inserted 163 buffers in 51 nets.
+   [INFO DPL-0035]  wire6139
+   [ERROR DPL-0036] Detailed placement failed.
+
+The repeaters follow the Steiner tree, which crosses the partitions, and the legalizer moves
+them to the nearest rows, so the routed nets came out longer than estimated. r19 was stopped and
+the top was restored to r18, whose stages ``make`` keeps. The long nets need repeaters placed by
+the floorplan, as the spine script does for nets across the front end, which was not tried.
