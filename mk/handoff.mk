@@ -6,9 +6,11 @@
 HANDOFF_DIR := build/handoff/rev_a
 HANDOFF_LEVELS := $(PARTITIONS) vdi_top
 
-# The closing repair writes its SDC as 6_1_fill.sdc, the finishing step's input.
+# The closing repair writes its SDC as 6_1_fill.sdc, the finishing step's input. The SDC of each
+# mode goes along as written, because the signal ports' budgets are set from the clock tree.
 handoff_views = $(call final_results,$(1))/6_final.gds $(call final_results,$(1))/6_final.v \
   $(call final_results,$(1))/6_final.spef $(call final_results,$(1))/6_1_fill.sdc \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc \
   build/$(1)/abstract/$(1).lef $(foreach corner,slow fast typ,build/$(1)/abstract/$(1)_$(corner).lib)
 
 .PHONY: handoff $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
