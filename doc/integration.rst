@@ -129,13 +129,33 @@ front end and one for each clock domain of the top. Specification (Clocks,
 modes and scan) gives their order.
 
 No chain crosses between the clocks. The tester may drive the two shift
-clocks independently. Chain lengths are known only after synthesis.
+clocks independently. The chains of the finished Rev A layout hold the flops
+below (``make check-spares`` walks them on each level's finished database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Flops
+   * - 0
+     - ``clk``, the top's own
+     - 2,222
+   * - 1
+     - ``reg_clk``, the register port
+     - 83
+   * - 2
+     - ``clk``, the front end
+     - 2,758
+   * - 3 to 6
+     - ``clk``, one slice each
+     - 2,931 each
 
 Floorplan
 ---------
 
-The block is a rectangle of about 250 x 230 um. This outline is an estimate
-from the planned cell counts, and it is fixed at the first synthesis.
+The block is a rectangle of 265.572 x 233.820 um (62,096 um2). Signal pins
+are on M4 on the west and east edges and on M5 on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -171,51 +191,58 @@ result pins, because from the west edge slice 2's scan output needed about
 * The block has one supply domain (VDD, VSS). Its 20 SRAM macros draw 64 mW
   in the drop analysis, 3 mW for each of the 16 register files and 4 mW for
   each of the four 256 x 64 SRAMs.
+* The whole block draws 196.3 mW at the typical corner in the sustained
+  workload (sign-off power of top_route_r18, with each partition's own run),
+  about 280 mA at 0.7 V. Spread over the 32 VDD and 29 VSS bumps that is
+  about 8.8 mA and 9.7 mA a bump on average. The worst static drop is 1.44%
+  of the supply (10.0 mV).
 
 Hand-off views
 --------------
 
-We plan to hand over the views below for both revisions, each built by the
-Makefile from a clean checkout.
+``make handoff`` builds Rev A's views of every level from the finished
+databases into ``build/handoff/rev_a``, and refuses a GDS other than the one
+that the level's last whole sign-off run judged.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
-     - Revisions
    * - GDS
-     - the whole block
-     - Rev A and Rev B
+     - the finished layout of each level (``6_final.gds``); the top's merges
+       the partitions
    * - LEF
-     - abstract of the block, and of ``vdi_frontend`` and ``vdi_slice``
-     - Rev A and Rev B
+     - abstract of each level, blocking M1 up to its highest routing layer
+       over the whole outline, pins aside
    * - Liberty
-     - timing model of the block at SS and at FF, each written in a session
-       of its own
-     - Rev A and Rev B
+     - timing model of each level at SS, TT and FF, each written in a session
+       of its own from an SDC without a driving cell
    * - netlist
-     - final Verilog netlist of each level
-     - Rev A and Rev B
+     - final Verilog netlist of each level (``6_final.v``)
    * - SPEF
-     - parasitics of each level, at each corner
-     - Rev A and Rev B
+     - the flow's extraction of each level's finished layout
    * - SDC
-     - constraints of the block in ``func`` and ``shift``
-     - Rev A and Rev B
+     - the flow's SDC after the closing repair, and the ``func`` and
+       ``shift`` constraints as written
 
-Rev B is a metal-only change on the second stepping. Its views differ from
-Rev A's on M1 and above only. It changes each slice's read-port arbitration
-so that increments win unless a drain has waited eight cycles, and adds a
-sticky late-event status bit, write one to clear. That bit has no address in
-Interface yet.
+Paths that touch an SRAM or a register file are timed on the kit's typical
+view with a 10% derate, at every corner. Those figures, and the power of the
+macros, which comes from the figures above rather than from a characterized
+view, are estimates.
 
-Not built yet
--------------
+Revisions
+---------
 
-None of the views above exists. The Makefile target that builds them, the
-flow, the constraints, the RTL of the three levels and the testbench are not
-complete, and nothing has been synthesized or placed. The outline, the pin
-coordinates, the chain lengths and the power figures are therefore not
-known, and all figures in these notes are estimates. The Rev B change has
-not been written.
+Rev B is a metal-only change on the second stepping. It keeps every cell and
+every layer below M1 of Rev A, so the two revisions share their base layers,
+outline, pins and supply. It changes two things:
+
+* Each slice's read-port arbitration: an increment wins against a drain read
+  until the drain has been decided (Interface, Special cases). An
+  uncontended drain takes one cycle more than in Rev A, and a back-to-back
+  hot spot delays a drain by at most six cycles.
+* ``STATUS.late_event`` (bit 2), a sticky late-event flag, write one to
+  clear (Interface, Registers). Rev A reads the bit as 0.
+
+Rev B's own views are listed in the README with their state.
