@@ -77,11 +77,11 @@ revb_orfs      = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 REVB_SLICE_VIEWS ?= $(call revb_work,vdi_slice)/abstract_revb
 REVB_ARGS_vdi_top = SLICE_RESULTS=$(call revb_results,vdi_slice) SLICE_VIEWS=$(REVB_SLICE_VIEWS)
 
-# Sources of the Rev B synthesis, in the order of each level's config.mk.
-revb_sources_vdi_slice = $$(ls $(REVB_RTL)/common/*.sv | sort) $$(ls $(REVB_RTL)/slice/*.sv | sort)
+# Sources of the Rev B synthesis, in the order of each level's config.mk, on one line each.
+revb_sources_vdi_slice = $$(ls $(REVB_RTL)/common/*.sv $(REVB_RTL)/slice/*.sv | tr '\n' ' ')
 revb_sources_vdi_top = $(REVB_RTL)/common/vdi_clock_gate.sv $(REVB_RTL)/common/vdi_sync.sv \
   $(REVB_RTL)/common/vdi_reset_sync.sv build/vdi_top/stubs/vdi_slice.sv build/vdi_top/stubs/vdi_frontend.sv \
-  $$(ls $(REVB_RTL)/top/*.sv | sort)
+  $$(ls $(REVB_RTL)/top/*.sv | tr '\n' ' ')
 
 .PHONY: $(foreach level,$(REVB_CHANGED),revb-synth-$(level) revb-eco-$(level)) revb-abstract-vdi_slice
 
