@@ -1100,10 +1100,11 @@ Rev B
 Rev B is a metal-only change for the second stepping. No cell is added,
 removed or moved, and nothing below M1 changes. Rev A ships as well.
 
-* Each slice's read-port arbiter lets increments win unless a drain has
-  waited eight cycles. The wait counter is three spare flops on an ungated
-  leaf of the slice master, with the gates of the two spare sets that stand
-  beside the arbiter.
+* Each slice's read-port arbitration lets increments win while the drain
+  waits, and decides the drain from registered state once every bank is
+  past its fence (Interface, Special cases). The wait counter is three spare
+  flops on an ungated leaf of the slice master, with the gates of the spare
+  sets beside the arbiter and beside each bank.
 * A sticky late-event status bit, write one to clear, is set when an event is
   dropped as late. It uses the spare sets beside the register block and the
   same late-event strobe that increments ``LATE`` and needs no new long
@@ -1113,70 +1114,152 @@ removed or moved, and nothing below M1 changes. Rev A ships as well.
 
 Rev A uses no spare cell. Every set stands as the spare stage placed it, with its gates'
 inputs on the set's own tie cell and its two flops in the scan chain on the ungated ``clk``
-tree. Rev B connects cells that Rev A placed and changes nothing else. The ECO takes its
-spares from the two sets nearest the changed module (``u_arbiter`` in the slice, ``u_regs``
-at the top), so that it does not depend on the sets' numbers.
+tree. Rev B connects cells that Rev A placed and changes nothing else. The ECO finds its
+spares by place (beside ``u_arbiter`` and each bank's flops in the slice, beside ``u_regs`` at
+the top), so that it does not depend on the sets' numbers.
 
 Slice
 ~~~~~
 
-The wait counter is three spare flops. They stay in the scan chain and on the ungated leaf
-that the spare stage gave them, and only their D pins and the loads of their QN nets change.
-The counter and the drain's win take every gate of the two sets beside the arbiter except
-one inverter. Rev A's own arbiter cells, an inverter and an AND gate beside each bank, are
-kept. The AND gate still gives the bank's ``increment_grant`` from its request, now blocked by
-the inverted win, and the inverter turns the inverted win back into the bank's drain grant,
-so that the grant is buffered beside each bank. The OR of the increment requests is taken
-from each bank's existing inverted request, which saves two inverters.
+Each bank keeps its two drain flops, ``drain_fenced`` and ``drain_request``, and steps them
+through four states, written as {``drain_fenced``, ``drain_request``}:
 
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Code
+     - Left when
+   * - idle
+     - 00
+     - ``drain_start``
+   * - fenced
+     - 10
+     - no input or queue entry holds the drained slot
+   * - waiting
+     - 11
+     - the slice decides the drain (``drain_go``)
+   * - read
+     - 01
+     - always, after one cycle
+
+The bank decodes its own drain grant from the two flops (``drain_request & ~drain_fenced``),
+so the grant that steers the read address, the ``op10`` clock gate and the merge queue's issue
+never comes from the middle of the slice. The middle computes only ``drain_go``, which reaches
+nothing but the D pins of the four fence flops.
+
+The decision is made once every bank asks (``drain_request``). It is made in the first cycle
+in which no bank has an increment at its queue head, or after six cycles lost. A bank also
+asks in its read cycle, but a decision there has no effect, because the bank's fence is
+already down. The wait counter is three spare flops on the ungated ``clk`` tree, still in
+their scan chain. It counts the cycles in which every bank asks and some bank holds an
+increment, and clears in any other cycle. It has no reset, because every bank clears its
+request at the first edge of a core reset, so the counter is clear from the second. A count
+of 7 is reached only from a scan load, and it forces the decision as 6 does.
+
+The counter reads each bank's inverted increment request at the queue's head flop, through a
+spare buffer beside that flop, so that the long wire to the middle does not load the
+increment's own path into the queue.
+
+Spare cells
+^^^^^^^^^^^
+
+The counter and ``drain_go`` take the two sets beside ``u_arbiter``. Each bank's inverted
+grant is the free spare NAND2 that lengthens the increment's path least, from the request
+and fence flops to the arbiter's AND gate beside the bank, so that it drives nothing but that
+AND gate. The bank's grant NOR2 and release gate come from the set nearest its drain flops.
+The four increment taps are the buffers of the sets nearest each queue's head flop. The ECO
+finds every set by place, not by number. On slice_route_r11 it takes eleven sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Sets
+   * - Wait counter and ``drain_go``
+     - 0, 1
+   * - Inverted grant of banks 0 to 3
+     - 5, 36, 4, 43
+   * - Grant and release of banks 0 to 3
+     - 39, 26, 19, 19
+   * - Increment taps of banks 0 to 3
+     - 5, 28, 4, 13
+
+.. list-table::
    :header-rows: 1
 
    * - Cell
-     - In the two sets
+     - In the eleven sets used
      - Rev B uses
      - Left
    * - SDFH flop
-     - 4
+     - 22
      - 3 (wait counter)
-     - 1
+     - 19
    * - NAND2
-     - 4
-     - 4
-     - 0
+     - 22
+     - 12 (two request pairs and two increment pairs in the middle, and an inverted grant
+       and a release gate for each bank)
+     - 10
    * - NOR2
-     - 4
-     - 4
-     - 0
+     - 22
+     - 8 (ready, the three counter bits and the four grants)
+     - 14
    * - AOI22
-     - 2
-     - 2 (as NAND2, one input pair tied low)
-     - 0
+     - 11
+     - 2 (as NAND2 with one input pair tied low: counter carry and decision)
+     - 9
    * - OAI22
-     - 2
-     - 2
-     - 0
+     - 11
+     - 2 (count enable and decision limit)
+     - 9
    * - XOR2
-     - 2
-     - 2
-     - 0
+     - 11
+     - 2 (counter bits 1 and 2)
+     - 9
    * - INV
-     - 4
-     - 3
-     - 1
+     - 22
+     - 4 (three counter bits and ``drain_go``)
+     - 18
    * - BUF
-     - 2
-     - 2 (the win to the west and east banks)
-     - 0
+     - 11
+     - 6 (``drain_go`` west and east, four increment taps)
+     - 5
 
-A later change near the arbiter must draw on the sets around these two, because they are
-used up apart from one flop and one inverter.
+Of the two sets beside the arbiter only one flop is left. A later change near the arbiter
+must draw on the sets around them.
 
-The win is decided in the middle of the slice, where the two sets stand, and goes back to
-every bank's merge queue through the bank's AND gate. In the trial on slice_route_r10
-(revb_slice_t1) this path missed setup by 207.7 ps at SS with the flow's extraction, against
-+13.3 ps for Rev A, and a metal-only change has no cell to add or resize there. The
-arbitration therefore needs a change of its own before Rev B can close, for example a win
-that is decided a cycle ahead from registered requests.
+Rev A cells rewired
+^^^^^^^^^^^^^^^^^^^
+
+In each bank:
+
+* The AO21 of the fence's next state reads the release gate (``~(drain_request &
+  drain_go)``) in place of ``drain_slot_queued``.
+* The arbiter's inverter beside the bank moves its input from ``drain_request[k]`` to the
+  request flop's QN. It then drives the request into the inverted-grant NAND2, whose input
+  wire is the longest on the increment's path.
+* The arbiter's AND gate takes the inverted grant in place of the inverter's output, and
+  still gives ``increment_grant[k]``.
+* The repair buffer at the root of the bank's grant loads moves from ``drain_request[k]`` to
+  the spare grant NOR2, which reads the request flop's QN and the fence from Rev A's
+  inverter on the fence flop.
+
+The OAI22 of the request's next state is not touched. It computes ``(drain_fenced &
+~drain_slot_queued) | (drain_request & ~drain_grant)`` as in Rev A, which equals
+``drain_fenced & (~drain_slot_queued | drain_request)`` once the grant is
+``drain_request & ~drain_fenced``. Rev A's inverter that drives ``drain_request[k]`` is kept.
+It now feeds the release gate and the middle's request pairs. No Rev A cell is left without
+a load.
+
+Timing
+^^^^^^
+
+The inverted grant adds a spare NAND2 and a detour to its set on each bank's increment path,
+which in Rev A is an inverter pair beside the bank. That path into the merge queue is also
+where Rev A's worst path lies, so Rev B's margin there is smaller than Rev A's. The figures
+of the routed trials are in the run record of the Rev B ECO on the slice (revb_slice_t2 to
+revb_slice_t4).
 
 Top
 ~~~
@@ -1231,8 +1314,8 @@ Left for a later respin
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Every set of the front end.
-* In the slice, every set other than the two beside the arbiter, and of those two one flop
-  and one inverter.
+* In the slice, every set other than the eleven that Rev B draws on, and of those eleven the
+  cells left in the table above.
 * At the top, every set other than the two beside ``u_regs``, and of those two three flops,
   two AOI22, two XOR2, one inverter and two buffers.
 

@@ -89,3 +89,6 @@ top_grt_r18,vdi_top,global route (leaves capped at 24 flops when stray flops joi
 top_route_r18,vdi_top,whole sign-off run after the closing repair (SIGNOFF OPEN: control mutants 13 of 20 and so no record; 28 checks pass),16.3,0.0,7.5,0,0,2457.4 own cells,17663 placed,2026-12-26
 chip_flat_r18,chip,flat timing (func SS; FF setup +195.4 and hold +7.5; shift passes),-128.2,-823.1,25.8,not run,not run,not recorded,118151 all levels,2026-12-26
 top_grt_r19,vdi_top,global route (repeaters on nets over 80 um: repair at global routing stopped with DPL-0036; dropped),not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,2026-12-26
+revb_slice_t2,vdi_slice,Rev B ECO trial on a copy of slice_route_r11 (registered decision; signoff --only equiv frozen slack electrical structure routing),-23.6,not recorded,14.4,0,0,not recorded,not recorded,2026-12-26
+revb_slice_t3,vdi_slice,Rev B ECO trial (inverted grant from the spare NAND2 nearest the increment path),-1.6,-1.6,14.4,0,0,not recorded,not recorded,2026-12-26
+revb_slice_t4,vdi_slice,Rev B ECO trial (grant loads on a spare NOR2 beside the drain flops; XOR empty below M1),-0.7,-0.7,14.4,0,0,not recorded,not recorded,2026-12-26
