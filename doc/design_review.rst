@@ -279,10 +279,12 @@ a check has run, and what it gave, is kept in the run records and not here.
        ``slice_route_r10`` read about -210 ps at SS against +22 to +41 ps in
        Rev A.
      - serious
-     - Open. The decision that reaches the banks must be a flop output, which
-       restates the rule in Interface (the drain is still granted within
-       eight cycles). The Rev B ECO is not written.
+     - Fixed in the plan (RB-4). Each bank grants itself from its own drain
+       flops, and the middle's decision lands on D pins only. The rule in
+       Interface (Special cases) is restated. The routed trial on the slice
+       still misses by 0.7 ps on one endpoint.
      - trial timing of the mapped Rev B arbiter on the routed slice
+       (revb_slice_t2 to revb_slice_t4)
    * - RB-2
      - Found by the same review. The wait counter, the decision and its next
        state use every gate of the two spare sets beside the arbiter, and the
@@ -290,8 +292,8 @@ a check has run, and what it gave, is kept in the run records and not here.
        grant buffers. The spare gates are dont_touch, and rewiring them stops
        with ODB-0370 until that is cleared.
      - minor
-     - Open. The plan must name the reuse of Rev A's cells and the clearing
-       of dont_touch.
+     - Fixed. Specification, "Rev B", names every rewired Rev A cell and
+       takes the per-bank gates from the sets beside each bank.
      - Rev B layout comparison and equivalence
    * - RB-3
      - Found by the same review. ``STATUS`` is listed read-only, but Rev B
@@ -305,3 +307,36 @@ a check has run, and what it gave, is kept in the run records and not here.
        the cycle of a clearing write is not counted in ``LATE`` but keeps the
        bit set.
      - Rev B bench (``test=late_event``)
+   * - RB-4
+     - Found by the review of the registered decision. A decision decoded
+       from the three counter flops in the middle of the slice still reaches
+       every bank's increment grant over the same 25 um. On the trial's worst
+       path the grant is needed by 523 ps and the crossing costs 135 ps, so
+       even a bare flop in the middle misses by about 32 ps, and two or three
+       decode levels by 90 to 120 ps.
+     - serious
+     - Fixed. Each bank steps its own ``drain_fenced`` and ``drain_request``
+       flops through idle, fenced, waiting and read, and decodes its grant
+       from them. The middle computes only ``drain_go``, which reaches the
+       fence flops' D pins.
+     - revb_slice_t4 (setup -0.7 ps, from -207.7 ps)
+   * - RB-5
+     - Found by the same review. A grant of ``drain_request[k] & win`` needs a
+       NAND2 per bank that the two sets beside the arbiter do not have once
+       the counter has taken their gates.
+     - minor
+     - Fixed with RB-4. The per-bank gates come from the sets nearest each
+       bank's flops.
+     - Rev B equivalence and layout comparison
+   * - RB-6
+     - Found by the same review. The registered decision grants an
+       uncontended drain one cycle later than the first Rev B rule, and a hot
+       spot delays it by 0 to 6 cycles, so the Rev B bench's limit of 7 fails
+       and its planted fault (a win after six lost cycles) reads the same as
+       the new rule.
+     - minor
+     - Fixed. ``test=aging`` requires the delay to rise to 6 and stay there,
+       equal latency at seven, eight and nine cycles of hot spot, and a quiet
+       drain one cycle over Rev A's. A decision one cycle early or late
+       fails it.
+     - ``make revb-tb`` and ``revb-tb-reva``
