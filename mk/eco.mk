@@ -100,6 +100,9 @@ $(foreach level,$(REVB_CHANGED),revb-synth-$(level)): revb-synth-%: revb-rtl
 # the variant is then finished with the flow's report and GDS steps. REVB_SETS is how many
 # spare sets, nearest first, the patch may draw on.
 REVB_SETS ?= 2
+# The slice's increment paths come within a picosecond of the clock after the patch, so its
+# ECO also swaps gate inputs on paths within 50 ps (placement estimate).
+REVB_SWAP_MARGIN_vdi_slice ?= 50
 revb-eco-vdi_top: revb-abstract-vdi_slice
 
 $(foreach level,$(REVB_CHANGED),revb-eco-$(level)): revb-eco-%: revb-synth-%
@@ -109,7 +112,8 @@ $(foreach level,$(REVB_CHANGED),revb-eco-$(level)): revb-eco-%: revb-synth-%
 	cp $(call reva_results,$*)/6_final.odb $(call revb_results,$*)/6_0_reva.odb
 	cp $(call reva_results,$*)/6_1_fill.sdc $(call revb_results,$*)/6_0_reva.sdc
 	$(call revb_orfs,$*) run RUN_SCRIPT=flow/revb/eco.tcl RUN_LOG_NAME_STEM=revb \
-	  REVB_PATCH=flow/revb/$*.tcl REVB_SETS=$(REVB_SETS) REVB_REVA_NETLIST=$(call reva_netlist,$*)
+	  REVB_PATCH=flow/revb/$*.tcl REVB_SETS=$(REVB_SETS) REVB_REVA_NETLIST=$(call reva_netlist,$*) \
+	  REVB_SWAP_MARGIN=$(REVB_SWAP_MARGIN_$*)
 	$(call revb_orfs,$*) do-6_report do-gds
 
 # SLICE VIEWS

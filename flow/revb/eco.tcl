@@ -352,6 +352,41 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 981 "Rev B ECO: [llength $used_spares] spare cells used ([join $used_spares {, }]), [llength $created] nets made, [dict size $touched] nets touched."
 
+# PIN SWAPS
+# Swapping the inputs of a symmetric gate changes only its metal. Paths that end within
+# REVB_SWAP_MARGIN ps of the clock are read with placement parasitics, and every net whose pins
+# move is routed again with the patch's own. On the slice's trial this took the last 0.7 ps.
+if {[info exists ::env(REVB_SWAP_MARGIN)] && $::env(REVB_SWAP_MARGIN) ne ""} {
+    set pins_before [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            dict set pins_before [$inst getName]/[[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    repair_timing -setup -sequence swap -setup_margin $::env(REVB_SWAP_MARGIN) -verbose
+    set swapped 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set old [dict get $pins_before [$inst getName]/[[$iterm getMTerm] getName]]
+            set net [$iterm getNet]
+            if {$net ne $old} {
+                foreach changed [list $old $net] {
+                    if {$changed ne "NULL"} {
+                        revb_touch $changed
+                    }
+                }
+                incr swapped
+            }
+        }
+    }
+    if {[llength [$block getInsts]] != [dict size $before]} {
+        revb_fail "the pin swaps added or removed instances"
+    }
+    utl::info FLW 984 "Rev B ECO: $swapped pins swapped within $::env(REVB_SWAP_MARGIN) ps of the clock."
+}
+
 # A patch can be tried without routing (REVB_PATCH_ONLY=1), which writes nothing.
 if {[info exists ::env(REVB_PATCH_ONLY)] && $::env(REVB_PATCH_ONLY)} {
     exit
