@@ -1259,7 +1259,10 @@ The inverted grant adds a spare NAND2 and a detour to its set on each bank's inc
 which in Rev A is an inverter pair beside the bank. That path into the merge queue is also
 where Rev A's worst path lies, so Rev B's margin there is smaller than Rev A's. The figures
 of the routed trials are in the run record of the Rev B ECO on the slice (revb_slice_t2 to
-revb_slice_t4).
+revb_slice_t4). The last trial missed by 0.7 ps on one endpoint, and one swap of the inputs of
+a symmetric gate on that path gave it +1.4 ps on the same extraction. The ECO therefore swaps
+gate inputs on every path that the placement estimate puts within 50 ps of the clock after the
+patch. A swap changes only metal, and its nets are routed again with the patch's.
 
 Top
 ~~~
