@@ -96,6 +96,55 @@ dict for {index insts} $members {
     lappend incomplete spare_$index
   }
 }
+# USED SPARES
+# A respin connects spares. A gate whose inputs are not all on a tie cell, or a flop whose D
+# is not, is used: it counts as logic, and its set no longer counts as a full set for reach.
+proc tied_pins {inst} {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set pins [list [$inst findITerm D]]
+  } else {
+    set pins [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  }
+  set open {}
+  foreach iterm $pins {
+    set net [$iterm getNet]
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $open
+}
+set used {}
+set used_area 0
+dict for {index insts} $members {
+  foreach inst $insts {
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[llength [tied_pins $inst]] > 0} {
+      dict lappend used $index $inst
+      set used_area [expr {$used_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+  }
+}
+set used_kinds {}
+dict for {index insts} $used {
+  foreach inst $insts {
+    regexp {^([A-Z]+[0-9]*)x} [[$inst getMaster] getName] -> kind
+    dict incr used_kinds $kind
+  }
+}
+set used_count [llength [concat {*}[dict values $used]]]
+puts "SPARES used $used_count cells in [dict size $used] sets[expr {$used_count > 0 ? " ([join [lmap {kind count} $used_kinds {expr {"$count $kind"}}] {, }])" : ""}]"
+set spare_area [expr {$spare_area - $used_area}]
 puts "SPARES sets [dict size $full] full, [llength $incomplete] incomplete"
 result [expr {[dict size $full] > 0}] "spare sets found: [dict size $full]"
 result [expr {[llength $incomplete] == 0}] "every spare set is full and placed[listed $incomplete]"
@@ -103,6 +152,7 @@ result [expr {[llength $incomplete] == 0}] "every spare set is full and placed[l
 # With u = x + y and v = x - y, the Manhattan distance from a point to the farthest member of
 # a set is max(u - u_min, u_max - u, v - v_min, v_max - v) over the members' centres.
 set reaches {}
+set reaches_all {}
 dict for {index insts} $full {
   set us {}
   set vs {}
@@ -111,8 +161,12 @@ dict for {index insts} $full {
     lappend us [expr {$x + $y}]
     lappend vs [expr {$x - $y}]
   }
-  lappend reaches [list $index [tcl::mathfunc::min {*}$us] [tcl::mathfunc::max {*}$us] \
+  set extent [list $index [tcl::mathfunc::min {*}$us] [tcl::mathfunc::max {*}$us] \
     [tcl::mathfunc::min {*}$vs] [tcl::mathfunc::max {*}$vs]]
+  lappend reaches_all $extent
+  if {![dict exists $used $index]} {
+    lappend reaches $extent
+  }
 }
 
 proc set_distance {x y extent} {
@@ -123,8 +177,10 @@ proc set_distance {x y extent} {
 }
 
 # AREA
+# Used spares are logic from here on: they count in the reach like any other cell.
+lappend cells {*}[concat {*}[dict values $used]]
 set share [expr {100.0 * $spare_area / $cell_area}]
-puts "SPARES area [format %.1f [expr {$spare_area / $dbu / $dbu}]] um2 of [format %.1f [expr {$cell_area / $dbu / $dbu}]] um2 of cells, [format %.1f [expr {$fill_area / $dbu / $dbu}]] um2 of fill left out"
+puts "SPARES area [format %.1f [expr {$spare_area / $dbu / $dbu}]] um2 unused and [format %.1f [expr {$used_area / $dbu / $dbu}]] um2 used of [format %.1f [expr {$cell_area / $dbu / $dbu}]] um2 of cells, [format %.1f [expr {$fill_area / $dbu / $dbu}]] um2 of fill left out"
 result [expr {$share >= $share_low && $share <= $share_high}] \
   "spare share [format %.2f $share]% of the cell area (bounds $share_low% to $share_high%)"
 
@@ -286,6 +342,9 @@ result [expr {[llength $flops] > 0 && [llength $unchained] == 0}] \
 set open {}
 dict for {index insts} $members {
   foreach inst $insts {
+    if {[dict exists $used $index] && [lsearch -exact [dict get $used $index] $inst] >= 0} {
+      continue
+    }
     if {[string match SDF* [[$inst getMaster] getName]]} {
       set pins [list [$inst findITerm D]]
     } else {
@@ -331,7 +390,7 @@ foreach anchor $anchors {
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
   set near {}
-  foreach extent $reaches {
+  foreach extent $reaches_all {
     if {[set_distance $x $y $extent] <= $beside * $dbu} {
       lappend near spare_[lindex $extent 0]
     }
