@@ -365,7 +365,11 @@ if {[info exists ::env(REVB_SWAP_MARGIN)] && $::env(REVB_SWAP_MARGIN) ne ""} {
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
-    repair_timing -setup -sequence swap -setup_margin $::env(REVB_SWAP_MARGIN) -verbose
+    # Every other move of the repair would change a cell, and a threshold-voltage swap the
+    # implant layers under M1, so each is turned off and the cells are checked again below.
+    repair_timing -setup -sequence swap -setup_margin $::env(REVB_SWAP_MARGIN) -skip_vt_swap \
+        -skip_crit_vt_swap -skip_last_gasp -skip_size_down -skip_buffering -skip_buffer_removal \
+        -skip_gate_cloning -verbose
     set swapped 0
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {
@@ -383,6 +387,11 @@ if {[info exists ::env(REVB_SWAP_MARGIN)] && $::env(REVB_SWAP_MARGIN) ne ""} {
     }
     if {[llength [$block getInsts]] != [dict size $before]} {
         revb_fail "the pin swaps added or removed instances"
+    }
+    foreach inst [$block getInsts] {
+        if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            revb_fail "the pin swaps changed [$inst getName]"
+        }
     }
     utl::info FLW 984 "Rev B ECO: $swapped pins swapped within $::env(REVB_SWAP_MARGIN) ps of the clock."
 }
