@@ -47,12 +47,17 @@ top-bumps: $(TOP_OUTLINE)/outline.tcl
 # REPORTS
 TOP_PLACED := $(call results,vdi_top)/3_place.odb
 
-.PHONY: report-top image-top early-top
+.PHONY: report-top image-top image-top-route early-top
 report-top:
 	$(MAKE) --no-print-directory report BLOCK=vdi_top
 
 image-top: place-vdi_top
 	IMAGE_DB=$(TOP_PLACED) IMAGE_FILE=doc/images/vdi_top_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/vdi_top/image.tcl
+
+# The picture in the README: the finished top after its closing repair.
+image-top-route: eco-vdi_top
+	IMAGE_DB=$(call result_eco,vdi_top) IMAGE_FILE=doc/images/vdi_top_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/vdi_top/image.tcl
 
 early-top: place-vdi_top

@@ -1,0 +1,27 @@
+Release 1.0
+===========
+
+Release 1.0 is the state of the repository at the commit that adds this record's final
+figures (the README names it). It is not signed off. Rev A's partitions pass their whole
+sign-off runs with ``--record``. Rev A's top passes every check but the control mutants, and
+Rev B is not signed off at any level. Each miss stands in ``signoff/pending`` with its figure,
+cause and attempts, and the README's table gives every target against its measured figure.
+
+What was run for the release
+----------------------------
+
+* ``make bench`` (13 runs) and the top's ``signoff run`` (bench on the RTL and gate-level
+  netlists) on the final Rev A RTL; ``make revb-bench`` (13 runs), ``make revb-tb`` and
+  ``make revb-tb-reva`` on Rev B's patched copy; ``make model`` with its seeded faults.
+* Whole sign-off runs of ``vdi_slice`` and ``vdi_frontend`` with ``--record`` (SIGNOFF PASS)
+  and of ``vdi_top`` on top_route_r18 (SIGNOFF OPEN: control mutants 13 of 20 and the record).
+* ``make clock-tree LEVEL=vdi_top`` (passes), ``make check-spares`` on every level (the top's
+  share fails), ``make flat-timing`` (func SS fails by 128.2 ps), ``make handoff`` (Rev A's
+  views of all three levels).
+* CI (``.ci/run`` in a fresh clone with an empty HOME): passed in 434 s on commit ``6fb6129``.
+
+What was not run
+----------------
+
+* ``make signoff`` from an empty ``build/`` was not run in one piece. Every level was built
+  through ``make``'s stamped stages, and each stage that ``make`` keeps was checked to be kept.
