@@ -106,7 +106,14 @@ REVB_SWAP_MARGIN_vdi_slice ?= 50
 revb-eco-vdi_top: revb-abstract-vdi_slice
 
 $(foreach level,$(REVB_CHANGED),revb-eco-$(level)): revb-eco-%: revb-synth-%
+	$(MAKE) --no-print-directory revb-patch-$*
+
+# The ECO stage alone, on the Rev B synthesis and views already made, so that a change of one
+# level's patch does not make the levels below it again.
+.PHONY: $(foreach level,$(REVB_CHANGED),revb-patch-$(level))
+$(foreach level,$(REVB_CHANGED),revb-patch-$(level)): revb-patch-%:
 	test -s $(call reva_results,$*)/6_final.odb || { echo "revb-eco: no Rev A database for $*"; exit 1; }
+	test -s $(call revb_results,$*)/1_2_yosys.v || { echo "revb-eco: no Rev B synthesis for $*"; exit 1; }
 	mkdir -p $(call revb_results,$*)
 	rm -f $(call revb_results,$*)/6_*
 	cp $(call reva_results,$*)/6_final.odb $(call revb_results,$*)/6_0_reva.odb

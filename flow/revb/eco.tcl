@@ -226,10 +226,13 @@ proc revb_pool {module count} {
     if {$cells == 0} {
         revb_fail "no cells under $module"
     }
-    set x [expr {$sum_x / $cells}]
-    set y [expr {$sum_y / $cells}]
+    revb_pool_near [expr {$sum_x / $cells}] [expr {$sum_y / $cells}] $count $module
+}
+
+# The sets nearest to a point, for the gates that belong beside one register.
+proc revb_pool_near {x y count what} {
     set sets {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[regexp {^spare_(\d+)_tie$} [$inst getName] -> index]} {
             lassign [revb_center $inst] tx ty
             lappend sets [list $index [expr {abs($tx - $x) + abs($ty - $y)}]]
@@ -239,7 +242,7 @@ proc revb_pool {module count} {
     if {[llength $::pool] < $count} {
         revb_fail "only [llength $::pool] spare sets"
     }
-    utl::info FLW 982 "Rev B ECO: spare sets [join $::pool {, }] serve $module."
+    utl::info FLW 982 "Rev B ECO: spare sets [join $::pool {, }] serve $what."
     return $::pool
 }
 

@@ -55,10 +55,15 @@ revb_spare $flop [list D $next_low]
 # READ DATA
 # STATUS bit 2 reads 0 in Rev A, so the bit is ORed into read_data[2]'s next value while a
 # local STATUS read is loaded (register port out of reset, no front-end access waiting).
+# read_data[2] stands 70 um east of the register block's other cells, at the end of its next
+# value's repair buffers, so the two gates on that path come from the set nearest the flop. From
+# the sets beside u_regs they missed setup by 129.9 ps (first whole run of Rev B's top).
 set shown_low [revb_new_net revb_status_late_low]
 set read_low [revb_new_net revb_read_data_2_low]
 set read_revised [revb_new_net revb_read_data_2_next]
 revb_spare [revb_take nand2] [list A $wait_cfg_low B $late_event Y $shown_low]
+lassign [revb_center $read_flop] read_x read_y
+revb_pool_near $read_x $read_y 1 {u_regs/read_data[2]}
 revb_spare [revb_take inv] [list A $read_next Y $read_low]
 revb_spare [revb_take oai22] [list A1 $decoded_low A2 $shown_low B1 $read_low B2 $read_low Y $read_revised]
 revb_connect $read_flop D $read_revised
