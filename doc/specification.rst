@@ -1272,46 +1272,59 @@ its QN is the bit. The clearing write is decoded from nets that Rev A already ha
 access (``fresh``, ``cfg_write``, ``cfg_wdata[2]``), the register-port reset and the
 ``STATUS`` decode, which carries no name after placement and is found through its driver in
 Rev A's synthesized netlist. The bit is ORed into the next value of ``read_data[2]`` while a
-local ``STATUS`` read is loaded.
+local ``STATUS`` read is loaded. ``read_data[2]`` stands about 70 um east of the register
+block's other cells, at the end of its next value's repair buffers, so the inverter and the
+OAI22 on that path come from the set nearest the flop. The first whole run of Rev B's top took
+them from the sets beside ``u_regs`` and missed setup there by 129.9 ps.
 
+.. list-table::
    :header-rows: 1
 
    * - Cell
      - In the two sets beside ``u_regs``
-     - Rev B uses
-     - Left
+     - Rev B uses there
+     - In the set nearest ``read_data[2]``
+     - Left in the three sets
    * - SDFH flop
      - 4
      - 1
-     - 3
+     - 0
+     - 5
    * - NAND2
      - 4
      - 4
      - 0
+     - 2
    * - NOR2
      - 4
      - 4
      - 0
+     - 2
    * - AOI22
      - 2
      - 0
-     - 2
+     - 0
+     - 3
    * - OAI22
      - 2
-     - 2
-     - 0
+     - 1
+     - 1
+     - 1
    * - XOR2
      - 2
      - 0
-     - 2
+     - 0
+     - 3
    * - INV
      - 4
-     - 3
+     - 2
      - 1
+     - 3
    * - BUF
      - 2
      - 0
-     - 2
+     - 0
+     - 3
 
 Left for a later respin
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1319,8 +1332,8 @@ Left for a later respin
 * Every set of the front end.
 * In the slice, every set other than the eleven that Rev B draws on, and of those eleven the
   cells left in the table above.
-* At the top, every set other than the two beside ``u_regs``, and of those two three flops,
-  two AOI22, two XOR2, one inverter and two buffers.
+* At the top, every set other than the three that Rev B draws on, and of those three the
+  cells left in the table above.
 
 Layout check
 ~~~~~~~~~~~~
