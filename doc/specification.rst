@@ -1322,9 +1322,9 @@ them from the sets beside ``u_regs`` and missed setup there by 129.9 ps.
      - 3
    * - BUF
      - 2
-     - 1 (the decoded write towards ``read_data[2]``)
+     - 2 (the decoded write and the shown bit towards ``read_data[2]``)
      - 0
-     - 2
+     - 1
 
 Left for a later respin
 ~~~~~~~~~~~~~~~~~~~~~~~

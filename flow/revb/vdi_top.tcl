@@ -63,12 +63,15 @@ set read_low [revb_new_net revb_read_data_2_low]
 set read_revised [revb_new_net revb_read_data_2_next]
 revb_spare [revb_take nand2] [list A $wait_cfg_low B $late_event Y $shown_low]
 
-# The decoded STATUS write crosses the 70 um to that set through a spare buffer, because from
-# the NAND2 alone it reached the OAI22 with 323 ps of slew (second whole run).
+# The decoded STATUS write and the shown bit cross the 70 um to that set through the two spare
+# buffers, because from a NAND2x1 each reached the OAI22 with 323 to 324 ps of slew (second and
+# third whole runs).
 set decoded_east [revb_new_net revb_status_decoded_low_east]
+set shown_east [revb_new_net revb_status_late_low_east]
 revb_spare [revb_take buf] [list A $decoded_low Y $decoded_east]
+revb_spare [revb_take buf] [list A $shown_low Y $shown_east]
 lassign [revb_center $read_flop] read_x read_y
 revb_pool_near $read_x $read_y 1 {u_regs/read_data[2]}
 revb_spare [revb_take inv] [list A $read_next Y $read_low]
-revb_spare [revb_take oai22] [list A1 $decoded_east A2 $shown_low B1 $read_low B2 $read_low Y $read_revised]
+revb_spare [revb_take oai22] [list A1 $decoded_east A2 $shown_east B1 $read_low B2 $read_low Y $read_revised]
 revb_connect $read_flop D $read_revised
