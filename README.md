@@ -146,7 +146,7 @@ Debian package of that name).
 | `make checks` | the project's own checks: four-state reset simulation, latency, SLVT share, scan shift |
 | `make flat-timing`, `make clock-tree LEVEL=...` | flat timing of the whole chip from every level's netlist and extraction, and the clock-tree measurement of one level |
 | `make revb-rtl revb-bench revb-tb` | Rev B's RTL as a patched copy, the bench on it, and the Rev B bench |
-| `make revb-eco-vdi_top`, `make revb-xor LEVEL=...` | the metal-only ECO of the slice and then the top on Rev A's finished databases, and the layout XOR below M1 |
+| `make revb-eco-vdi_top`, `make revb-patch-LEVEL`, `make revb-xor LEVEL=...` | the metal-only ECO of the slice and then the top on Rev A's finished databases, the ECO stage of one level alone, and the layout XOR below M1 |
 | `make check-spares BLOCK=...` | the spare-cell check on a level's finished database |
 | `make signoff` | the partitions to GDS and their whole runs with `--record`, then the top on their GDS (held by hash), its whole run and the project's own checks, then Rev B's ECO, the whole run, XOR and spare check of each level that it changes |
 | `make handoff`, `make handoff-revb` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in `build/handoff/rev_a` and `build/handoff/rev_b` |
