@@ -27,3 +27,17 @@ vdi_slice,setup_slack_ns,0.022715
 vdi_slice,synth_cells,26783
 vdi_slice,timed_endpoints,12626
 vdi_slice,wire_length_um,176952
+vdi_slice_revb,bench_events_per_cycle,3.9377
+vdi_slice_revb,bench_lane_words_per_cycle,4
+vdi_slice_revb,cell_area_um2,4122.15
+vdi_slice_revb,core_area_um2,7816.51
+vdi_slice_revb,die_area_um2,7991.01
+vdi_slice_revb,excepted_endpoints,0
+vdi_slice_revb,exceptions,2
+vdi_slice_revb,hold_slack_ns,0.014396
+vdi_slice_revb,period_ns,0.943
+vdi_slice_revb,power_mw,39.2679
+vdi_slice_revb,setup_slack_ns,0.001154
+vdi_slice_revb,synth_cells,26803
+vdi_slice_revb,timed_endpoints,12632
+vdi_slice_revb,wire_length_um,177541

@@ -101,16 +101,20 @@ def main():
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             present.add((info.layer, info.datatype))
+    # A layer that the kit's map does not name (the flow's placement blockages, written under a
+    # number of the writer's choosing) cannot be placed under or above M1, so it is compared
+    # like a layer under M1 and must not change either.
     unknown = sorted(key for key in present if key not in names)
-    if unknown:
-        failures.append("layers outside the kit's map: " + ", ".join(f"{l}/{d}" for l, d in unknown))
-    unclassified = sorted({names[key][0] for key in present if key in names}
+    for key in unknown:
+        names[key] = (f"unnamed {key[0]}/{key[1]}", "any")
+        lines.append(f"XOR layer {key[0]}/{key[1]} is not in the kit's map and is compared as well")
+    unclassified = sorted({names[key][0] for key in present if key in names and key not in unknown}
                           - set(BASE_LAYERS) - set(UPPER_LAYERS))
     if unclassified:
         failures.append("layers neither under nor above M1: " + ", ".join(unclassified))
 
     # XOR
-    compared = sorted(key for key, (name, _) in names.items() if name in BASE_LAYERS)
+    compared = sorted(key for key, (name, _) in names.items() if name in BASE_LAYERS or key in unknown)
     reference_total = 0
     revised_total = 0
     for key in compared:
