@@ -51,3 +51,40 @@ which gave +46.2 ps, but the decoded STATUS write then reached that set from a N
    fail slew/func/SS: 1 pins over; worst spare_40_oai22_0/A1 0.3232 ns (at most 0.32)
 
 A spare buffer beside ``u_regs`` now drives that wire. The third build's figures are below.
+The second spare buffer beside ``u_regs`` then took the other input of the same OAI22, which had
+323.9 ps of slew in the third build. The fourth build's whole run passes 29 checks and fails
+only the levels check, because Rev B's slice fails its mutants, and the record (first run
+without ``--record``)::
+
+   PASS  slack        30 of 30 items passed, 42 s
+   PASS  electrical   13 of 13 items passed, 42 s
+   PASS  frozen       5 of 5 items passed, 63 s
+   PASS  mutants      2 of 2 items passed, 1120 s
+   FAIL  levels       1 of 2 items passed, 0 s
+           fail vdi_slice: build/signoff/vdi_slice_revb/report.json says FAIL
+
+=================================== ================== ==================
+Figure                              Rev A (r18)        Rev B
+=================================== ================== ==================
+Setup func SS                       +16.3 ps           +16.3 ps
+Hold                                +7.5 ps (FF)       +7.5 ps (FF)
+``read_data[2]``, setup at SS       +116.7 ps          first build -129.9 ps
+Mutants, all / control              28 / 13 of 30 / 20 27 / 14 of 30 / 20
+XOR under M1 (``make revb-xor``)                       no difference, 86,642,456 shapes
+Spares (``make check-spares``)      3.15%, 22.5 um     16 used in 3 sets, 3.09% left,
+                                                       31.8 um beside ``u_regs`` (fails)
+=================================== ================== ==================
+
+The top's GDS holds one shape on 31/0, the keep-out's placement blockage, which the kit's map
+does not name. The XOR stopped on it at first; it now compares such a layer as well and fails
+on any difference there. ``make revb-xor-bad`` still rejects the moved spare cell, and the
+slice's XOR still passes.
+
+Not run or not met
+------------------
+
+* Rev B's slice fails its mutants over all modules (25 of 30 against 26), and so Rev B's top
+  fails its levels check. Neither revision of the top is signed off.
+* Rev B's top uses the two sets beside ``u_regs``, so the register block's cells are 31.8 um
+  from the nearest unused full set after Rev B.
+* Flat timing was not run on Rev B. Rev B changes no path between the levels.

@@ -29,13 +29,14 @@ band.
   mutants are caught 13 of 20 against a bar of 14. None of the seven
   survivors can be shown at the ports by a legal input (top mutants record),
   so the top has no `--record` row.
-- Rev B: the bench, the Rev B bench and the model pass on Rev B's RTL.
-  Rev B's slice, built by the metal-only ECO on Rev A's finished slice, passes
-  every check of its whole run but the mutants over all modules (25 of 30
-  against 26, five survivors in queue entries that no input meets): setup
-  +1.2 ps, frozen, equivalence, DRC, LVS and an empty XOR below M1. Rev B's
-  top is being rebuilt with a buffered read path (see Rev B below). Rev B is
-  not signed off.
+- Rev B: the bench, the Rev B bench and the model pass on Rev B's RTL. Both
+  changed levels are built by the metal-only ECO on Rev A's finished
+  databases, keep every cell in place and give an empty XOR below M1. Rev B's
+  slice passes every check of its whole run but the mutants over all
+  modules (25 of 30 against 26, five survivors in queue entries that no
+  input meets): setup +1.2 ps, hold +14.4 ps, frozen, equivalence, DRC and
+  LVS. Rev B's top passes every check of its own, mutants included, and fails
+  only its levels check, which follows the slice. Rev B is not signed off.
 - The project's own scripts: clock tree, scan, four-state reset, latency,
   SLVT, floorplan and the XOR pass; flat timing misses by 128.2 ps on 15
   front-end-to-slice nets, and the top's spare share is 3.15% against 2.5%.
@@ -62,7 +63,9 @@ three findings, each with its reason and review (`runs/records/rtl_freeze.rst`).
 - The merge queue's assertion cannot fire as written; its correction
   changes the slice's netlist and waits for the slice's next rebuild.
 - Rev B's slice: mutants over all modules 25 of 30 against 26 (the same
-  unreachable queue entries). Rev B's top: see Rev B below.
+  unreachable queue entries), which also fails Rev B's top's levels check.
+- Rev B's top uses the two spare sets beside the register block, so after
+  Rev B the register block lies 31.8 um from the nearest unused full set.
 
 ## Targets and results
 
@@ -75,22 +78,22 @@ estimates.
 |---|---|---|---|---|
 | Throughput, sustained workload | 4 events a cycle | 4.0000 lane words, 3.9378 events a cycle | 4.0000 lane words, 3.9377 events a cycle | bench `test=workload` (`make bench`, `make revb-bench`) |
 | Event latency, no contention | at most 14 cycles | 12 cycles | unchanged (Rev B moves only drains) | `make check-latency` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +22.7 ps, front end +20.1 ps, top +16.3 ps (TT +126.9, FF +170.6 ps); flat -128.2 ps | slice +1.2 ps (after 50 pin swaps; trial t4 -0.7 ps); top in progress | `slice_route_r11`, `frontend_route_r15`, `top_route_r18`, `chip_flat_r18`; Rev B whole runs (runs/records, Rev B built) |
-| Hold at FF and SS | no violation | slice +14.4 ps, front end +12.4 ps, top +7.5 ps at FF; flat +7.5 ps at FF | slice +14.4 ps | as above |
-| Clock slew (60 ps) and port skew (47 ps) | met | slice 27.9 and 12.5 ps, front end 32.1 and 44.3 ps, top 54.9 and 18.2 ps; top flops spread 36.6 ps at SS and 45.7 ps at FF against the project's 47 ps | slice passes (sign-off `clocks`) | as above, `make clock-tree` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +22.7 ps, front end +20.1 ps, top +16.3 ps (TT +126.9, FF +170.6 ps); flat -128.2 ps | slice +1.2 ps (after 50 pin swaps; trial t4 -0.7 ps), top +16.3 ps | `slice_route_r11`, `frontend_route_r15`, `top_route_r18`, `chip_flat_r18`; Rev B whole runs (Rev B build record) |
+| Hold at FF and SS | no violation | slice +14.4 ps, front end +12.4 ps, top +7.5 ps at FF; flat +7.5 ps at FF | slice +14.4 ps, top +7.5 ps at FF | as above |
+| Clock slew (60 ps) and port skew (47 ps) | met | slice 27.9 and 12.5 ps, front end 32.1 and 44.3 ps, top 54.9 and 18.2 ps; top flops spread 36.6 ps at SS and 45.7 ps at FF against the project's 47 ps | slice and top pass (sign-off `clocks`) | as above, `make clock-tree` |
 | SLVT share | at most 32% of cells | 0% at every level | 0% (no cell changes) | `make check-slvt` |
 | Utilization of the free core area | slice 54%, front end 47% | placed 55.0% and 49.5%; finished 62.0% and 59.7% | unchanged | `slice_route_r11`, `frontend_route_r15` |
 | Partition channels | at most 12 um | 8 um east of the front end, 11.6 um gaps | unchanged | `make check-floorplan` |
 | Outline (locked goal) | slice 8,000, front end 7,500, top 63,000 um2 | 7,991, 7,383.8 and 62,096 um2 | unchanged (frozen) | sign-off `goals` |
-| Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | no router marker and no open net at any level | slice: no router marker | sign-off `routing` |
-| Static IR drop | 0.75% per partition, 2.25% top (3% shared) | slice 0.70%, front end 0.38%, top 1.44% | slice passes | sign-off `ir` |
-| DRC and LVS | the kit's deck | pass at every level | slice passes | sign-off `drc`, `lvs` |
-| Metal-only change | XOR empty below M1 | | slice: no difference under M1 (4,477,392 shapes) | `make revb-xor` |
-| Spare cells | about 2%, a full set within 25 um | slice 2.15% (14.6 um), front end 2.22% (17.4 um), top 3.15% (22.5 um; share fails) | slice: 39 spares used in 11 sets, 2.04% left, reach 21.0 um (passes); top: 2 sets beside `u_regs` used, reach 31.8 um there (fails) | `make check-spares` |
+| Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | no router marker and no open net at any level | no router marker at either level | sign-off `routing` |
+| Static IR drop | 0.75% per partition, 2.25% top (3% shared) | slice 0.70%, front end 0.38%, top 1.44% | slice and top pass | sign-off `ir` |
+| DRC and LVS | the kit's deck | pass at every level | slice and top pass | sign-off `drc`, `lvs` |
+| Metal-only change | XOR empty below M1 | | slice and top: no difference under M1 (4,477,392 and 86,642,456 shapes) | `make revb-xor` |
+| Spare cells | about 2%, a full set within 25 um | slice 2.15% (14.6 um), front end 2.22% (17.4 um), top 3.15% (22.5 um; share fails) | slice: 39 spares used in 11 sets, 2.04% left, reach 21.0 um (passes); top: 16 used in 3 sets, 3.09% left, 31.8 um beside `u_regs` (fails) | `make check-spares` |
 | Scan | every flop on a chain, each domain its own | 7 chains; slice 2,931, front end 2,758, top 2,222 and 83 flops | unchanged | `make check-scan`, `make check-spares` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 90%; front end 86.7% and 100%; top 93.3% and 65% (13 of 20) | slice 83.3% (25 of 30, bar 26) and 80% | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 90%; front end 86.7% and 100%; top 93.3% and 65% (13 of 20) | slice 83.3% (25 of 30, bar 26) and 80%; top 90% and 70% (14 of 20) | sign-off `mutants` |
 | Cells, first synthesis | slice 19,000, front end 18,000, top 10,000 (estimates) | slice 24,862 (26,783 with all 16 queue entries in use), front end 14,492, top 8,783 (12,173 with the ring buffer and its scan) | unchanged | `slice_synth_d16`, `frontend_synth_r1`, `top_route_r18` |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, front end PASS, top OPEN (control mutants) | not signed off | sign-off whole runs |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, front end PASS, top OPEN (control mutants) | not signed off: slice fails mutants, top fails levels | sign-off whole runs |
 
 The cell counts are the specification's estimates, not bars. The slice is
 over its estimate at the smallest merge-queue depth that the specification
@@ -126,7 +129,16 @@ slice's nearly critical paths, and routes the touched nets, with sign-off
 configurations of its own (`signoff/vdi_slice_revb.toml`,
 `signoff/vdi_top_revb.toml`, each with a `[frozen]` table) and a layout XOR
 below M1 (`make revb-xor`, with a planted moved spare in `make
-revb-xor-bad`). The first trial on the slice (`revb_slice_t1`) missed setup by 207.7 ps with the decision made in the middle of the slice; the registered decision (review rows RB-1 and RB-4) brought it to -0.7 ps (Rev B whole runs (runs/records, Rev B built)).
+revb-xor-bad`). The first trial on the slice (`revb_slice_t1`) missed setup
+by 207.7 ps with the decision made in the middle of the slice. The registered
+decision (review rows RB-1 and RB-4) brought a trial to -0.7 ps
+(`revb_slice_t4`), and the ECO's pin swaps to +1.2 ps in the build that the
+whole run judged. The top's late-event bit needed its read-data gates beside
+`read_data[2]` and two spare buffers on the wires to them (Rev B build
+record).
+
+Rev B's hand-off views (`make handoff-revb`) hold the GDS, netlist,
+extraction, SDC and views of the two changed levels and Rev A's front end.
 
 ## Using the repository
 
