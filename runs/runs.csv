@@ -92,3 +92,8 @@ top_grt_r19,vdi_top,global route (repeaters on nets over 80 um: repair at global
 revb_slice_t2,vdi_slice,Rev B ECO trial on a copy of slice_route_r11 (registered decision; signoff --only equiv frozen slack electrical structure routing),-23.6,not recorded,14.4,0,0,not recorded,not recorded,2026-12-26
 revb_slice_t3,vdi_slice,Rev B ECO trial (inverted grant from the spare NAND2 nearest the increment path),-1.6,-1.6,14.4,0,0,not recorded,not recorded,2026-12-26
 revb_slice_t4,vdi_slice,Rev B ECO trial (grant loads on a spare NOR2 beside the drain flops; XOR empty below M1),-0.7,-0.7,14.4,0,0,not recorded,not recorded,2026-12-26
+revb_slice_b1,vdi_slice,Rev B ECO build in the flow folders (pin swaps with VT swaps: whole run FAIL on frozen base layers),not recorded,not recorded,14.4,0,0,not recorded,not recorded,2026-12-26
+revb_slice_b2,vdi_slice,Rev B ECO build (pin swaps only; whole run with --record: FAIL on mutants 25 of 30),1.2,0.0,14.4,0,0,4122.1,26803 synthesized,2026-12-26
+revb_top_b1,vdi_top,Rev B ECO on top_route_r18 (read-data gates beside u_regs: setup -129.9 ps),-129.9,-129.9,7.5,0,0,not recorded,not recorded,2026-12-26
+revb_top_b2,vdi_top,Rev B ECO (read-data gates beside read_data[2]: one pin over the slew limit),16.3,0.0,7.5,0,0,not recorded,not recorded,2026-12-26
+revb_top_b4,vdi_top,Rev B ECO (two spare buffers on the long wires; whole run with --record: SIGNOFF OPEN on levels; XOR empty),16.3,0.0,7.5,0,0,2457.4 own cells,12261 synthesized,2026-12-26

@@ -41,3 +41,33 @@ vdi_slice_revb,setup_slack_ns,0.001154
 vdi_slice_revb,synth_cells,26803
 vdi_slice_revb,timed_endpoints,12632
 vdi_slice_revb,wire_length_um,177541
+vdi_top,bench_events_per_cycle,3.9378
+vdi_top,bench_lane_words_per_cycle,4
+vdi_top,cell_area_um2,2457.43
+vdi_top,core_area_um2,61022
+vdi_top,die_area_um2,62096
+vdi_top,excepted_endpoints,328
+vdi_top,exceptions,14
+vdi_top,hold_slack_ns,0.007452
+vdi_top,max_delays_ns,0.943
+vdi_top,period_ns,0.943
+vdi_top,power_mw,196.265
+vdi_top,setup_slack_ns,0.016305
+vdi_top,synth_cells,12173
+vdi_top,timed_endpoints,10992
+vdi_top,wire_length_um,300497
+vdi_top_revb,bench_events_per_cycle,3.9377
+vdi_top_revb,bench_lane_words_per_cycle,4
+vdi_top_revb,cell_area_um2,2457.43
+vdi_top_revb,core_area_um2,61022
+vdi_top_revb,die_area_um2,62096
+vdi_top_revb,excepted_endpoints,328
+vdi_top_revb,exceptions,14
+vdi_top_revb,hold_slack_ns,0.007452
+vdi_top_revb,max_delays_ns,0.943
+vdi_top_revb,period_ns,0.943
+vdi_top_revb,power_mw,196.279
+vdi_top_revb,setup_slack_ns,0.016299
+vdi_top_revb,synth_cells,12261
+vdi_top_revb,timed_endpoints,10994
+vdi_top_revb,wire_length_um,300871

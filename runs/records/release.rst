@@ -15,10 +15,18 @@ What was run for the release
   ``make revb-tb-reva`` on Rev B's patched copy; ``make model`` with its seeded faults.
 * Whole sign-off runs of ``vdi_slice`` and ``vdi_frontend`` with ``--record`` (SIGNOFF PASS)
   and of ``vdi_top`` on top_route_r18 (SIGNOFF OPEN: control mutants 13 of 20 and the record).
-* ``make clock-tree LEVEL=vdi_top`` (passes), ``make check-spares`` on every level (the top's
-  share fails), ``make flat-timing`` (func SS fails by 128.2 ps), ``make handoff`` (Rev A's
-  views of all three levels).
-* CI (``.ci/run`` in a fresh clone with an empty HOME): passed in 434 s on commit ``6fb6129``.
+* ``make clock-tree LEVEL=vdi_top`` (passes), ``make check-spares`` on every level of both
+  revisions (the top's share fails in both, and Rev B's top also fails the reach beside
+  ``u_regs``), ``make flat-timing`` on Rev A (func SS fails by 128.2 ps), ``make handoff`` and
+  ``make handoff-revb`` (the views of every level of both revisions).
+* Rev B: ``make revb-eco-vdi_top`` and then ``make revb-patch-vdi_top`` for the top's later
+  builds, whole runs of ``vdi_slice_revb`` (SIGNOFF FAIL on mutants over all modules, 25 of 30
+  against 26; written to ``runs/signoff.csv`` with ``--record``) and ``vdi_top_revb`` (SIGNOFF
+  OPEN on levels, 29 checks pass; with ``--record``), ``make revb-xor`` at both levels (no
+  difference under M1) and ``make revb-xor-bad``.
+* The top's last whole run with ``--record`` on top_route_r18: SIGNOFF OPEN, 28 checks pass,
+  open on the control mutants.
+* CI (``.ci/run`` in a fresh clone with an empty HOME): see the README's commit.
 
 What was not run
 ----------------

@@ -27,16 +27,19 @@ band.
   (`top_route_r18`) ends SIGNOFF OPEN: 28 checks pass, among them setup,
   hold, clocks, port skew, IR drop, DRC, LVS and routing, and the control
   mutants are caught 13 of 20 against a bar of 14. None of the seven
-  survivors can be shown at the ports by a legal input (top mutants record),
-  so the top has no `--record` row.
+  survivors can be shown at the ports by a legal input (top mutants record).
+  Its last whole run wrote r18's figures to `runs/signoff.csv` with
+  `--record`; that run is not a sign-off.
 - Rev B: the bench, the Rev B bench and the model pass on Rev B's RTL. Both
   changed levels are built by the metal-only ECO on Rev A's finished
   databases, keep every cell in place and give an empty XOR below M1. Rev B's
   slice passes every check of its whole run but the mutants over all
   modules (25 of 30 against 26, five survivors in queue entries that no
   input meets): setup +1.2 ps, hold +14.4 ps, frozen, equivalence, DRC and
-  LVS. Rev B's top passes every check of its own, mutants included, and fails
-  only its levels check, which follows the slice. Rev B is not signed off.
+  LVS. Rev B's top passes 29 checks of its own, mutants included, and is
+  open only on its levels check, which follows the slice. Rev B is not
+  signed off. `make handoff` and `make handoff-revb` build both revisions'
+  views.
 - The project's own scripts: clock tree, scan, four-state reset, latency,
   SLVT, floorplan and the XOR pass; flat timing misses by 128.2 ps on 15
   front-end-to-slice nets, and the top's spare share is 3.15% against 2.5%.
