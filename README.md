@@ -18,8 +18,9 @@ west, the keep-out over the sensor's supply TSVs at the west end of the
 middle band with its two empty lanes, and the slices north and south of the
 band.
 
-**Status: not signed off.** Release 1.0 is recorded at the commit named in
-`runs/records/release.rst`, with the open items below.
+**Status: not signed off.** Release 1.0 is recorded at commit `e50446d`
+(`runs/records/release.rst`), from which every figure below comes, with the
+open items below. CI passed on that commit in 433 s.
 
 - Rev A: both partitions are signed off (`signoff run` whole with
   `--record`: SIGNOFF PASS, slice `slice_route_r11`, front end
