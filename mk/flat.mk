@@ -74,7 +74,8 @@ flat-timing: flat-liberty
 # BAD INPUTS
 # The partition alone in shift mode at the slow corner must pass as it stands. Each case then
 # plants one fault, and the run must fail for that fault: an extraction that is missing, one
-# without the clock nets, a shift clock of 400 ps and a shift SDC without its output delays.
+# without the clock nets, a shift clock of 400 ps, a shift SDC without its output delays and one
+# with a slew limit of 20 ps on every pin.
 FLAT_BAD_DIR := $(FLAT_DIR)/bad
 FLAT_BAD_SOURCE ?= $(call final_results,vdi_slice)
 flat_bad_netlist = $(FLAT_BAD_SOURCE)/6_final.v
@@ -101,13 +102,15 @@ flat-timing-bad: flat-liberty
 	awk -f tests/checks/flat_bad/drop_clock_nets.awk $(flat_bad_spef) > $(FLAT_BAD_DIR)/no_clock_nets.spef
 	sed -f tests/checks/flat_bad/tight_clock.sed $(flat_bad_sdc) > $(FLAT_BAD_DIR)/tight_clock.sdc
 	sed -f tests/checks/flat_bad/no_output_delay.sed $(flat_bad_sdc) > $(FLAT_BAD_DIR)/no_output_delay.sdc
-	for copy in tight_clock no_output_delay; do \
+	sed -f tests/checks/flat_bad/tight_slew.sed $(flat_bad_sdc) > $(FLAT_BAD_DIR)/tight_slew.sdc
+	for copy in tight_clock no_output_delay tight_slew; do \
 	  if cmp -s $(flat_bad_sdc) $(FLAT_BAD_DIR)/$$copy.sdc; then echo "tests/checks/flat_bad/$$copy.sed changes nothing"; exit 1; fi; \
 	done
 	$(call flat_bad_case,missing_spef,.=$(FLAT_BAD_DIR)/absent.spef,$(flat_bad_sdc),^FAIL shift SS: missing or empty: .*absent.spef)
 	$(call flat_bad_case,no_clock_nets,.=$(FLAT_BAD_DIR)/no_clock_nets.spef,$(flat_bad_sdc),^FAIL shift SS: [1-9][0-9]* drivers of loaded nets without full parasitics)
 	$(call flat_bad_case,tight_clock,.=$(flat_bad_spef),$(FLAT_BAD_DIR)/tight_clock.sdc,^FAIL shift SS: setup wns -[0-9.]+ ps on [1-9][0-9]* endpoints)
 	$(call flat_bad_case,no_output_delay,.=$(flat_bad_spef),$(FLAT_BAD_DIR)/no_output_delay.sdc,^FAIL shift SS: [1-9][0-9]* unconstrained endpoints)
+	$(call flat_bad_case,tight_slew,.=$(flat_bad_spef),$(FLAT_BAD_DIR)/tight_slew.sdc,^FAIL shift SS: [1-9][0-9]* slew and [0-9]+ capacitance violations)
 	@echo "FLAT-TIMING-BAD PASS: flat timing rejected every planted fault"
 
 # CLOCK TREE

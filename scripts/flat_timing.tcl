@@ -227,12 +227,38 @@ foreach {check side} {setup max hold min} {
   set summary($check) [list $wns $tns $failing]
 }
 
+# SLEW AND CAPACITANCE
+# The partitions' timing views carry no limits on their pins, so a top net between two
+# partitions is checked against the kit's limits only here, where the cells at both ends are
+# the kit's own: the slew at every pin and the load on every driver. Top run r18 read 1,136 ps
+# at a slice's input, against the kit's 320 ps, on nets that its own timing had passed.
+set slew_count [sta::max_slew_violation_count]
+set cap_count [sta::max_capacitance_violation_count]
+foreach {what value} [list "slew violation count" $slew_count "capacitance violation count" $cap_count] {
+  if {![string is integer -strict $value]} {
+    stop "no $what: $value"
+  }
+}
+sta::redirect_file_begin $out/limits.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1
+sta::redirect_file_end
+puts [format "FLAT %s %s limits: %d slew and %d capacitance violations (worst slew slack %s ps)" \
+  $mode $corner $slew_count $cap_count [format %.1f [sta::max_slew_check_slack]]]
+if {$slew_count > 0 || $cap_count > 0} {
+  fail "$slew_count slew and $cap_count capacitance violations, see $out/limits.rpt"
+}
+set slew_slack [sta::max_slew_check_slack]
+
 # SUMMARY
 set file [open $out/summary.tsv w]
 puts $file [join {mode corner check wns_ps tns_ps failing endpoints} \t]
 foreach check {setup hold} {
   puts $file [join [concat $mode $corner $check $summary($check) $endpoints] \t]
 }
+# The limit rows give the worst slew slack (ps) and the count of pins over the slew limit, and
+# the count of drivers over their capacitance limit.
+puts $file [join [list $mode $corner max_slew [format %.3f $slew_slack] - $slew_count -] \t]
+puts $file [join [list $mode $corner max_capacitance - - $cap_count -] \t]
 close $file
 puts [format "FLAT %s %s: timed in %d s" $mode $corner [expr {[clock seconds] - $start}]]
 if {$failures} {
