@@ -97,3 +97,15 @@ revb_slice_b2,vdi_slice,Rev B ECO build (pin swaps only; whole run with --record
 revb_top_b1,vdi_top,Rev B ECO on top_route_r18 (read-data gates beside u_regs: setup -129.9 ps),-129.9,-129.9,7.5,0,0,not recorded,not recorded,2026-12-26
 revb_top_b2,vdi_top,Rev B ECO (read-data gates beside read_data[2]: one pin over the slew limit),16.3,0.0,7.5,0,0,not recorded,not recorded,2026-12-26
 revb_top_b4,vdi_top,Rev B ECO (two spare buffers on the long wires; whole run with --record: SIGNOFF OPEN on levels; XOR empty),16.3,0.0,7.5,0,0,2457.4 own cells,12261 synthesized,2026-12-26
+top_place_r20,vdi_top,placement (band repeaters: 1553 on 776 nets at the partitions over 80 um of route; 49 spare sets),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-26
+top_grt_r20,vdi_top,global route (repair at global routing stopped with DPL-0036 on one repair buffer at u_slice0's north edge),not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,2026-12-26
+top_grt_r21,vdi_top,global route (r20's placement; cells on a partition moved to the nearest channel before each legalization of the repair),30.2,0.0,18.0,0,not run,not recorded,not recorded,2026-12-26
+top_route_r21,vdi_top,whole sign-off run after the closing repair (band repeaters over 80 um; SIGNOFF FAIL on clock slew 61.0 ps at TT on one leaf; mutants open),see record,see record,see record,0,0,not recorded,not recorded,2026-12-26
+chip_flat_r21,chip,flat timing with the kit's slew limits (func SS setup +14.5 ps and hold +25.2 ps; 25 pins over the slew limit at SS and 19 at FF),14.5,0.0,25.2,not run,not run,not recorded,not recorded,2026-12-26
+top_grt_r22,vdi_top,global route (band repeaters over 60 um: 1631 on 854 nets; 2 gcells of overflow where the band enters the north lane; stopped with GRT-0116),not recorded,not recorded,not recorded,2,not run,not recorded,not recorded,2026-12-26
+top_route_r23,vdi_top,r22's placement with a 21% routing reserve and leaf reach of 25 um (routed setup -8.5 ps; whole run stopped after gate simulation: slew 30 pins and setup -20.4 ps and clock slew 78.9 ps; dropped),-20.4,-58.3,not recorded,0,0,not recorded,not recorded,2026-12-26
+chip_flat_r23,chip,flat timing on r23 (func SS only; dropped with r23),-32.8,-109.7,29.9,not run,not run,not recorded,not recorded,2026-12-26
+top_grt_r24,vdi_top,global route (limit 80 um as r21 plus one repeater 8 um from the driver on 69 nets of 60 to 80 um; leaf reach 25 um; one gcell one track over in the channel east of the front end; stopped with GRT-0116),not recorded,not recorded,not recorded,2,not run,not recorded,not recorded,2026-12-26
+top_grt_r25,vdi_top,global route (r24 with a 15% reserve in the channel east of the front end; overflow loop not ending after 73 extra iterations; stopped),not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,2026-12-26
+top_route_r26,vdi_top,r21's placement with leaf reach 25 um and repair buffers moved to the middle of their pins (whole run stopped after routing: slew 5 pins and setup -7.7 ps and clock slew 63.4 ps; dropped),-7.7,-7.7,not recorded,0,0,2881.2 cells,not recorded,2026-12-26
+chip_flat_r26,chip,flat timing on r26 (func SS setup -22.8 ps on 1 endpoint; 29 pins over the slew limit at SS and 25 at FF),-22.8,-22.8,28.8,not run,not run,not recorded,not recorded,2026-12-26

@@ -327,3 +327,98 @@ The repeaters follow the Steiner tree, which crosses the partitions, and the leg
 them to the nearest rows, so the routed nets came out longer than estimated. r19 was stopped and
 the top was restored to r18, whose stages ``make`` keeps. The long nets need repeaters placed by
 the floorplan, as the spine script does for nets across the front end, which was not tried.
+
+r20 to r23: repeaters at the partitions' pins
+---------------------------------------------
+
+The flat run gained a check of the kit's slew and capacitance limits at every pin, which the
+partitions' views cannot give the top (they carry no limit on their pins). On r18 it reads 498
+pins over the 320 ps limit at SS, worst 1,196.8 ps at ``u_slice3/hold5491/A``, all at slice
+inputs fed from the front end's BUFx2 port buffers. The top's own timing on the views read the
+same nets (``slews`` probe on r18's extraction): 299 partition inputs over 320 ps, none of them
+seen, because no limit stands on a view's pin. Over the route length that the spine's path gives
+(up the channel east of the front end, then along the band's seam with the slices):
+
+============ ===== =========== ================
+Route (um)   Pins  Over 320 ps Worst slew (ps)
+============ ===== =========== ================
+60 to 80        67           0            219.1
+80 to 100      188           6            737.1
+100 to 160      29          11            801.8
+160 to 240     284         272          1,174.6
+============ ===== =========== ================
+
+Fix (Specification, "Wires at the partitions' pins"): every other signal net that ends at a
+partition's pin and runs more than a set length along that path gets the spine's chains, before
+the first repair, with repeaters outside the partitions and the keep-out's span.
+
+* r20 (limit 80 um): 1,553 band repeaters on 776 nets; placement and the tree as before. The
+  repair at global routing then stopped with DPL-0036, as r19 had: a repair buffer (wire6278)
+  on the north edge of ``u_slice0`` where it meets the core's edge, 46 um from the nearest row,
+  beyond the legalizer's 27 um. The repair puts buffers on Steiner points across the
+  partitions, and the stock step legalizes straight after it.
+* r21: before each legalization of that step, ``flow/vdi_top/route_prepare.tcl`` moves every
+  cell on a partition (or within 0.5 um of one, or over the keep-out's span) to the nearest point
+  outside by the spine's rule: 32 cells moved, global route with no overflow, setup +30.2 ps and
+  hold +18.0 ps after the repair (margins 30 and 18 ps). Its whole run: setup +28.7 ps at SS,
+  hold +7.5 ps at FF, IR, DRC, LVS and routing pass, but clock slew failed at TT (61.0 ps
+  against 60 on 5 pins of one band leaf), and ``make check-spares`` failed the reach (93.3 um at
+  wire6323, a repair buffer moved from the south edge of ``u_slice1`` to the die's south edge
+  between two slices) with the share at 2.98%. Flat timing: func SS setup +14.5 ps (was
+  -128.2 ps), hold +25.2 ps; FF setup +205.8 ps, hold +7.5 ps; but 25 pins over the slew limit
+  at SS (worst 742.6 ps) and 19 at FF, all on 19 nets of 60 to 80 um from the front end to the
+  west slices past the keep-out's span, which routed longer than the path says.
+* r22 (limit 60 um): 1,631 band repeaters on 854 nets. Global routing ended with 2 gcells one
+  track over (capacity 22, usage 23), both where the band's wires enter the north lane at the
+  keep-out's west edge, and stopped with GRT-0116; the router named a 21% reserve instead of
+  the platform's 25%.
+* r23: r22's placement; the top's global routing reserved 21% of the tracks where the
+  platform reserves 25%; a moved repair buffer went to the point outside nearest to the middle
+  of the pins it connects, not to its own Steiner point; and a stray flop joined a clock leaf
+  only within 25 um of the leaf's driver (``LEAF_REACH_UM``), where before it could join by the
+  nearest pin and let a leaf grow along the channel (r21's 61.0 ps leaf ran 84 um, mostly spare
+  flops; in r23 it kept 13 flops). Global route had no overflow and read setup +21.9 ps and
+  hold +18.0 ps after its repair, but the routed block read setup -8.5 ps with 49 slew
+  violations, against +27.2 ps and 16 in r21: with the smaller reserve the lanes beside the
+  keep-out filled and the detailed router took the spine's nets round. Its whole run (stopped
+  after the gate-level simulation, not recorded) failed slew on 30 pins (880.8 ps at
+  ``u_base_link/spine_repeater804/A``), setup by 20.4 ps on 4 endpoints and clock slew at TT
+  (78.9 ps on a leaf that the tree builder strung along the west edge); flat timing read setup
+  -32.8 ps at SS and 49 pins over the slew limit; ``make check-spares`` 2.95% and a reach of
+  67.5 um at a closing-repair buffer in the channel between the south slices. r23 was dropped
+  and the 21% reserve with it.
+* r24: r21's limit of 80 um and the platform's reserve, so that placement follows r21's up to
+  the chains; a net of 60 to 80 um from a partition's output got one repeater 8 um from its
+  driver (``repeat_port_nets``, 69 nets); the leaf reach and the moves to the middle of the
+  pins stayed. The tree kept the band leaf of r21 to 11 flops. Global routing ended with one
+  gcell one track over (capacity 22, usage 23), in the channel east of the front end at the
+  band's south edge, and stopped with GRT-0116.
+* r25: r24 with a reserve of 15% in that channel alone, the rest of the die at the platform's
+  25%. Global routing went round its overflow loop more than twice without ending (73 extra
+  iterations in 15 minutes, against one round in r21), and r25 was stopped there.
+* r26: r21's placement again (limit 80 um, no port repeaters, the platform's reserve), with the
+  leaf reach of 25 um and the moves of repair buffers to the middle of their pins. Placement
+  matched r21's (same spare sets, 1,553 band repeaters) and the tree kept the band leaf to 13
+  flops. Global route: no overflow, setup +30.2 ps and hold +18.0 ps after its repair; routed
+  block setup +28.4 ps, hold -13.7 ps, 16 slew violations, as r21. Its whole run (stopped after
+  the routing check, not recorded) failed slew on 5 pins (692.7 ps at
+  ``scan_enable_tree624/A``, on a spine chain's kept wire), setup by 7.7 ps (``lane_valid[2]``
+  to a lane's clock-gate enable) and clock slew at TT (63.4 ps at a spare flop's leaf).
+  ``make clock-tree``: FF spread 47.7 ps against 47. ``make check-spares``: 2.98%, reach
+  29.8 um. Flat timing: func SS setup -22.8 ps on 1 endpoint, hold +28.8 ps, 29 pins over the
+  slew limit; FF setup +206.3 ps, hold +9.7 ps, 25 pins over.
+
+What the attempts show
+~~~~~~~~~~~~~~~~~~~~~~
+
+Repeaters placed by the floorplan along the spine's path take flat setup from -128.2 ps to
++14.5 ps (r21) and the pins over the slew limit from 498 to 25, but each run moves the tree, the
+repair at global routing and the detailed router's detours enough that some other check of the
+top's whole run misses by a few ps or a few pins (r21 clock slew 61.0 ps, r23 and r26 slew and
+setup). The 19 nets of 60 to 80 um left over are the front end's BUFx2 port buffers driving the
+band; every repeater given to them overfilled an entrance of the band (r22, r24, r25). The
+cause sits in the partitions' budget: their SDC sets 3 fF on every output, so the port buffers
+are sized for no wire at all, while the top gives them 20 to 80 fF. A realistic output load in
+the partitions' constraints, with both partitions built again, is the next attempt; it was not
+run here. The top stays at r18, whose flow is the committed one; the trial flow of r21 to r26 is
+in the commit before the one that restores r18's.
