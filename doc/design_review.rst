@@ -270,6 +270,24 @@ a check has run, and what it gave, is kept in the run records and not here.
        flags and the ``res_tvalid`` flop.
      - lockstep simulation in the change's review, ``make bench``, the
        room assertion on a planted request rule, the top's next run
+   * - R4-2
+     - Found by the flat timing of the whole chip on top_route_r18, once it
+       checked the kit's slew limit at every pin. The partitions' views carry
+       no limit on their pins, so neither the top's repair nor the top's own
+       timing saw the front end's BUFx2 port buffers drive up to 220 um of
+       wire to the east slices: 498 pins over 320 ps (1,196.8 ps at worst)
+       and setup 128.2 ps short on 15 of them. A first fix with
+       ``repair_design -max_wire_length 80`` (r19) stopped at global
+       routing, where a repair buffer stood too far from any row.
+     - serious
+     - Open (pending ``flat_timing``). Repeaters placed along the spine's
+       path on every net at a partition over 80 um took flat setup to
+       +14.5 ps and the pins over the limit to 25 (r21), but no trial of
+       r20 to r26 kept every other check of the top's whole run (top route
+       record); the top stays at r18. Specification, "Wires at the
+       partitions' pins", names the next attempt.
+     - ``make flat-timing`` with its slew and capacitance limits, and the
+       planted 20 ps limit in ``make flat-timing-bad``; top runs r20 to r26
    * - RB-1
      - Found by the review of the Rev B plan. The Rev B arbiter joins the
        four banks' requests and queue heads into one decision and returns it

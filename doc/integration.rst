@@ -217,7 +217,11 @@ that the level's last whole sign-off run judged.
        over the whole outline, pins aside
    * - Liberty
      - timing model of each level at SS, TT and FF, each written in a session
-       of its own from an SDC without a driving cell
+       of its own from an SDC without a driving cell. The models carry no
+       slew or capacitance limit on their pins: keep the slew at every input
+       within the kit's 320 ps and the load on every output within what a
+       ``BUFx2_ASAP7_75t_R`` port buffer drives, and check both in flat timing,
+       as the project's own flat run does for the partitions inside the top
    * - netlist
      - final Verilog netlist of each level (``6_final.v``)
    * - SPEF

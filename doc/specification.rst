@@ -812,6 +812,29 @@ the front end. Loads are split along their longer span until a group holds at mo
 within 20 um (a BUFx4f leaf), then 8 groups within 60, 120 and 400 um (BUFx6f). The tree on the
 driver's far side hangs on a spine chain.
 
+Wires at the partitions' pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partitions' timing views carry no slew or capacitance limit on their pins, so the top's
+stock repair never buffers a net that ends at a partition, however long it is, and the top's
+own timing reads such a net through the view's tables. In the top as built (r18) the front
+end's port buffers (BUFx2) drive up to 220 um of wire to the east slices: the views read those
+paths as met, while the flat timing of the whole chip reads 1,196.8 ps of slew at a slice's
+input against the kit's 320 ps, 498 pins over the limit, and setup 128.2 ps short on 15 of
+them. The flat run (``make flat-timing``) is the only check of the slew at those pins.
+
+Part of the cause is the partitions' budget: their SDC sets 3 fF on every output, so each port
+buffer is sized for no wire at all, where the band gives it 20 to 80 fF over 60 to 220 um; the
+longest of those nets need repeaters whatever drives them. The trials
+r20 to r26 (top route record, "r20 to r26") gave the long nets repeaters from the floorplan
+along the spine's path instead, BUFx6f at most 60 um apart outside the partitions and the
+keep-out's span, and moved repair buffers off the partitions before each legalization at
+global routing. That took flat setup to +14.5 ps and the pins over the limit to 25 (r21), but
+each run then missed another check of the top's whole run by a few ps or pins, and every
+repeater given to the 60 to 80 um nets overfilled an entrance of the band. The next attempt is
+a realistic output load in the partitions' constraints, which builds both partitions again,
+with the band repeaters of r21 for the nets over 80 um; it has not been run.
+
 The rule that verification needs is this: after placement no signal net may have pins west of
 the front end and pins east of it that both lie within its height. The clock tree must follow
 the same rule, which it does not yet do (run record Top nets across the front end, section

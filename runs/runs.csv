@@ -109,3 +109,4 @@ top_grt_r24,vdi_top,global route (limit 80 um as r21 plus one repeater 8 um from
 top_grt_r25,vdi_top,global route (r24 with a 15% reserve in the channel east of the front end; overflow loop not ending after 73 extra iterations; stopped),not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,2026-12-26
 top_route_r26,vdi_top,r21's placement with leaf reach 25 um and repair buffers moved to the middle of their pins (whole run stopped after routing: slew 5 pins and setup -7.7 ps and clock slew 63.4 ps; dropped),-7.7,-7.7,not recorded,0,0,2881.2 cells,not recorded,2026-12-26
 chip_flat_r26,chip,flat timing on r26 (func SS setup -22.8 ps on 1 endpoint; 29 pins over the slew limit at SS and 25 at FF),-22.8,-22.8,28.8,not run,not run,not recorded,not recorded,2026-12-26
+chip_flat_r18_limits,chip,flat timing on r18 with the kit's slew and capacitance limits (498 pins over 320 ps at SS and 185 at FF; setup and hold as chip_flat_r18),-128.2,-823.1,25.8,not run,not run,not recorded,118151 all levels,2026-12-26

@@ -339,10 +339,7 @@ foreach iterm $::partition_pins {
 # The tree builder hangs a stray flop straight on a net that also drives buffers, a stage early.
 # Such a flop moves to the nearest net that drives flops only and has fewer than LEAF_MAX_FLOPS,
 # or else to a new sibling of the nearest leaf. Without that bound r17 put 40 flops on one leaf
-# of the band, whose far pins then saw 67 ps of clock slew at every corner. A leaf is reached
-# only within LEAF_REACH_UM of its driver: measured to the nearest pin instead, the spare flops
-# along the channel east of the front end joined one leaf a pin at a time, which then ran 84 um
-# and gave 61.0 ps of clock slew at TT (r21's whole run).
+# of the band, whose far pins then saw 67 ps of clock slew at every corner.
 set moved 0
 set kept 0
 set split 0
@@ -368,10 +365,10 @@ dict for {zone root} $::zone_roots {
             }
             lassign [center_of [$inst getBBox]] x y
             set open [lmap leaf $leaves {expr {[dict get $load $leaf] < $::env(LEAF_MAX_FLOPS) ? $leaf : [continue]}}]
-            set leaf [nearest_net $open $x $y 1]
-            if {$leaf eq "" || [distance_to $leaf $x $y 1] > $::env(LEAF_REACH_UM)} {
-                set leaf [nearest_net $leaves $x $y 1]
-                if {$leaf eq "" || [distance_to $leaf $x $y 1] > $::env(LEAF_REACH_UM)} {
+            set leaf [nearest_net $open $x $y]
+            if {$leaf eq "" || [distance_to $leaf $x $y] > $::env(GATE_REACH_UM)} {
+                set leaf [nearest_net $leaves $x $y]
+                if {$leaf eq "" || [distance_to $leaf $x $y] > $::env(GATE_REACH_UM)} {
                     incr kept
                     continue
                 }

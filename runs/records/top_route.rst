@@ -328,15 +328,16 @@ them to the nearest rows, so the routed nets came out longer than estimated. r19
 the top was restored to r18, whose stages ``make`` keeps. The long nets need repeaters placed by
 the floorplan, as the spine script does for nets across the front end, which was not tried.
 
-r20 to r23: repeaters at the partitions' pins
+r20 to r26: repeaters at the partitions' pins
 ---------------------------------------------
 
 The flat run gained a check of the kit's slew and capacitance limits at every pin, which the
 partitions' views cannot give the top (they carry no limit on their pins). On r18 it reads 498
-pins over the 320 ps limit at SS, worst 1,196.8 ps at ``u_slice3/hold5491/A``, all at slice
-inputs fed from the front end's BUFx2 port buffers. The top's own timing on the views read the
-same nets (``slews`` probe on r18's extraction): 299 partition inputs over 320 ps, none of them
-seen, because no limit stands on a view's pin. Over the route length that the spine's path gives
+pins over the 320 ps limit at SS (185 at FF), worst 1,196.8 ps at ``u_slice3/hold5491/A``, all
+at slice inputs fed from the front end's BUFx2 port buffers. The top's own timing on the views
+reads the same nets (a probe script, not committed, on r18's routed database and extraction):
+299 partition inputs over 320 ps, none of them flagged, because no limit stands on a view's
+pin. Over the route length that the spine's path gives
 (up the channel east of the front end, then along the band's seam with the slices):
 
 ============ ===== =========== ================

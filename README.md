@@ -20,7 +20,11 @@ band.
 
 **Status: not signed off.** Release 1.0 is recorded at commit `e50446d`
 (`runs/records/release.rst`), from which every figure below comes, with the
-open items below. CI passed on that commit in 433 s.
+open items below, except the flat run's slew figures, which the later flat
+check added. CI passed on that commit in 433 s. Since then the flat timing
+checks the kit's slew and capacitance limits at every pin of the whole chip,
+and fails r18 on 498 pins; seven top trials (r20 to r26) that repeat the long
+nets were not adopted, and the top stays at r18.
 
 - Rev A: both partitions are signed off (`signoff run` whole with
   `--record`: SIGNOFF PASS, slice `slice_route_r11`, front end
@@ -42,8 +46,9 @@ open items below. CI passed on that commit in 433 s.
   signed off. `make handoff` and `make handoff-revb` build both revisions'
   views.
 - The project's own scripts: clock tree, scan, four-state reset, latency,
-  SLVT, floorplan and the XOR pass; flat timing misses by 128.2 ps on 15
-  front-end-to-slice nets, and the top's spare share is 3.15% against 2.5%.
+  SLVT, floorplan and the XOR pass; flat timing misses setup by 128.2 ps on
+  15 front-end-to-slice nets and the kit's slew limit on 498 pins, and the
+  top's spare share is 3.15% against 2.5%.
 
 Every open item stands in `signoff/pending` with its figure, cause and
 attempts. The RTL was frozen at commit `7863861` and changed after it for
@@ -56,10 +61,16 @@ three findings, each with its reason and review (`runs/records/rtl_freeze.rst`).
   compare whose two slots are the same slot, one in a reset of a strobe that
   no one reads during the reset, and two change only timing that the
   interface leaves free.
-- Flat timing at SS: -128.2 ps on 15 inputs of the east slices, fed over
-  220 um nets from the front end's BUFx2 port buffers, which the partitions'
-  views show the top as met. Repeaters on every long net (r19) stopped the
-  repair at global routing, and the top stayed at r18.
+- Flat timing: at SS, setup -128.2 ps on 15 inputs of the east slices and
+  498 pins over the kit's 320 ps slew limit (worst 1,196.8 ps), on nets of
+  up to 220 um from the front end's BUFx2 port buffers, which the
+  partitions' views, carrying no pin limit, show the top as met. Repeaters
+  placed along the spine's path took flat setup to +14.5 ps and the slew
+  misses to 25 pins (r21), but none of the trials r19 to r26 kept every
+  other check of the top's whole run (clock slew 61.0 ps in r21; slew,
+  setup and clock slew in r23 and r26; global-route overflow in r22, r24
+  and r25). The next attempt is a realistic output load in the partitions'
+  constraints (Specification, "Wires at the partitions' pins").
 - Top spare cells: 3.15% of the cell area against 1.8% to 2.5%, with the
   25 um reach met (22.5 um). The top's own logic is spread thinly over the
   die, and a smaller set at the top would change the spare stage of every
@@ -83,6 +94,7 @@ estimates.
 | Throughput, sustained workload | 4 events a cycle | 4.0000 lane words, 3.9378 events a cycle | 4.0000 lane words, 3.9377 events a cycle | bench `test=workload` (`make bench`, `make revb-bench`) |
 | Event latency, no contention | at most 14 cycles | 12 cycles | unchanged (Rev B moves only drains) | `make check-latency` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +22.7 ps, front end +20.1 ps, top +16.3 ps (TT +126.9, FF +170.6 ps); flat -128.2 ps | slice +1.2 ps (after 50 pin swaps; trial t4 -0.7 ps), top +16.3 ps | `slice_route_r11`, `frontend_route_r15`, `top_route_r18`, `chip_flat_r18`; Rev B whole runs (Rev B build record) |
+| Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat: 498 pins over at SS (worst 1,196.8 ps), 0 capacitance misses | flat run not made on Rev B | `make flat-timing` on r18 (`chip_flat_r18`) |
 | Hold at FF and SS | no violation | slice +14.4 ps, front end +12.4 ps, top +7.5 ps at FF; flat +7.5 ps at FF | slice +14.4 ps, top +7.5 ps at FF | as above |
 | Clock slew (60 ps) and port skew (47 ps) | met | slice 27.9 and 12.5 ps, front end 32.1 and 44.3 ps, top 54.9 and 18.2 ps; top flops spread 36.6 ps at SS and 45.7 ps at FF against the project's 47 ps | slice and top pass (sign-off `clocks`) | as above, `make clock-tree` |
 | SLVT share | at most 32% of cells | 0% at every level | 0% (no cell changes) | `make check-slvt` |
