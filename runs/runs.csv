@@ -110,3 +110,5 @@ top_grt_r25,vdi_top,global route (r24 with a 15% reserve in the channel east of 
 top_route_r26,vdi_top,r21's placement with leaf reach 25 um and repair buffers moved to the middle of their pins (whole run stopped after routing: slew 5 pins and setup -7.7 ps and clock slew 63.4 ps; dropped),-7.7,-7.7,not recorded,0,0,2881.2 cells,not recorded,2026-12-26
 chip_flat_r26,chip,flat timing on r26 (func SS setup -22.8 ps on 1 endpoint; 29 pins over the slew limit at SS and 25 at FF),-22.8,-22.8,28.8,not run,not run,not recorded,not recorded,2026-12-26
 chip_flat_r18_limits,chip,flat timing on r18 with the kit's slew and capacitance limits (498 pins over 320 ps at SS and 185 at FF; setup and hold as chip_flat_r18),-128.2,-823.1,25.8,not run,not run,not recorded,118151 all levels,2026-12-26
+top_route_r18_again,vdi_top,whole run on the restored r18 after the trials (SIGNOFF OPEN: 28 pass; control mutants open; figures equal the recorded ones),16.3,0.0,7.5,0,0,2457.4 own cells,17663 placed,2026-12-26
+revb_top_b4_again,vdi_top,Rev B ECO built again on the restored r18 (whole run with --record: SIGNOFF OPEN on levels; XOR empty with 86642456 shapes; figures equal the recorded ones),16.3,0.0,7.5,0,0,2457.4 own cells,12261 synthesized,2026-12-26
