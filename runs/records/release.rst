@@ -33,3 +33,18 @@ What was not run
 
 * ``make signoff`` from an empty ``build/`` was not run in one piece. Every level was built
   through ``make``'s stamped stages, and each stage that ``make`` keeps was checked to be kept.
+
+After the release
+-----------------
+
+* The flat timing checks the kit's slew and capacitance limits at every pin (``make
+  flat-timing``, with a planted 20 ps limit in ``make flat-timing-bad``). On the release's
+  databases it reads 498 pins over 320 ps at SS and 185 at FF, all at partition inputs driven
+  from the front end's port buffers over the band, which the partitions' views do not show.
+* Seven top trials that repeat those nets from the floorplan (r20 to r26, top route record)
+  were not adopted; the top stays at r18 and its whole run, repeated, gives the recorded
+  figures. Rev B's top was built again on it with the same figures and an empty XOR.
+* No new release is recorded: the design is the release's, and the flat check is open in
+  ``signoff/pending`` (``flat_timing``).
+* CI (``.ci/run`` in a fresh clone with an empty HOME) on ``ca6fc89``, the state after the
+  trials: CI passed in 386 s. ``make handoff`` and ``make handoff-revb`` were built again on it.
