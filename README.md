@@ -96,7 +96,7 @@ estimates.
 | Throughput, sustained workload | 4 events a cycle | 4.0000 lane words, 3.9378 events a cycle | 4.0000 lane words, 3.9377 events a cycle | bench `test=workload` (`make bench`, `make revb-bench`) |
 | Event latency, no contention | at most 14 cycles | 12 cycles | unchanged (Rev B moves only drains) | `make check-latency` |
 | Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +22.7 ps, front end +20.1 ps, top +16.3 ps (TT +126.9, FF +170.6 ps); flat -128.2 ps | slice +1.2 ps (after 50 pin swaps; trial t4 -0.7 ps), top +16.3 ps | `slice_route_r11`, `frontend_route_r15`, `top_route_r18`, `chip_flat_r18`; Rev B whole runs (Rev B build record) |
-| Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat: 498 pins over at SS (worst 1,196.8 ps), 0 capacitance misses | flat run not made on Rev B | `make flat-timing` on r18 (`chip_flat_r18`) |
+| Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat: 498 pins over at SS (worst 1,196.8 ps) and 185 at FF, 0 capacitance misses | flat run not made on Rev B | `make flat-timing` on r18 (`chip_flat_r18`) |
 | Hold at FF and SS | no violation | slice +14.4 ps, front end +12.4 ps, top +7.5 ps at FF; flat +7.5 ps at FF | slice +14.4 ps, top +7.5 ps at FF | as above |
 | Clock slew (60 ps) and port skew (47 ps) | met | slice 27.9 and 12.5 ps, front end 32.1 and 44.3 ps, top 54.9 and 18.2 ps; top flops spread 36.6 ps at SS and 45.7 ps at FF against the project's 47 ps | slice and top pass (sign-off `clocks`) | as above, `make clock-tree` |
 | SLVT share | at most 32% of cells | 0% at every level | 0% (no cell changes) | `make check-slvt` |
