@@ -67,7 +67,7 @@ flat-timing: flat-liberty
 	    grep -q "^FLAT PASS $$mode $$corner" $$out/sta.log || status=1; \
 	  done; \
 	done; \
-	cat $(FLAT_DIR)/*/*/summary.tsv 2>/dev/null | awk 'NR == 1 || $$1 != "mode"' > $(FLAT_DIR)/summary.tsv; \
+	cat $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)/*/summary.tsv) 2>/dev/null | awk 'NR == 1 || $$1 != "mode"' > $(FLAT_DIR)/summary.tsv; \
 	if [ $$status -ne 0 ]; then echo "FLAT-TIMING FAIL $(FLAT_TOP)"; exit 1; fi; \
 	echo "FLAT-TIMING PASS $(FLAT_TOP)"
 
