@@ -412,14 +412,19 @@ the first repair, with repeaters outside the partitions and the keep-out's span.
 What the attempts show
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Repeaters placed by the floorplan along the spine's path take flat setup from -128.2 ps to
-+14.5 ps (r21) and the pins over the slew limit from 498 to 25, but each run moves the tree, the
+Repeaters placed by the floorplan along the spine's path take flat setup from -128.2 ps to +14.5
+ps (r21) and the pins over the slew limit from 498 to 25, but each run moves the tree, the
 repair at global routing and the detailed router's detours enough that some other check of the
 top's whole run misses by a few ps or a few pins (r21 clock slew 61.0 ps, r23 and r26 slew and
 setup). The 19 nets of 60 to 80 um left over are the front end's BUFx2 port buffers driving the
-band; every repeater given to them overfilled an entrance of the band (r22, r24, r25). The
-cause sits in the partitions' budget: their SDC sets 3 fF on every output, so the port buffers
-are sized for no wire at all, while the top gives them 20 to 80 fF. A realistic output load in
-the partitions' constraints, with both partitions built again, is the next attempt; it was not
-run here. The top stays at r18, whose flow is the committed one; the trial flow of r21 to r26 is
-in the commit before the one that restores r18's.
+band; every repeater given to them overfilled an entrance of the band (r22, r24, r25). Part of
+the cause sits in the partitions' budget: their SDC sets 3 fF on every output, so the port
+buffers are sized for no wire at all, while the top gives them 20 to 80 fF. A realistic output
+load in the partitions' constraints, with both partitions built again, is the next attempt; it
+was not run here. A probe (a scratch timing session on the front end's finished database, not
+committed) put that load on its 568 increment outputs: with today's BUFx2 port buffers the front
+end's own worst setup slack reads +10.0 ps at 3 fF (sign-off read +20.1 ps; the probe lacks its
+settings), -38.4 ps at 20 fF and -105.6 ps at 40 fF, and the worst output slew 63.7, 105.7 and
+203.7 ps. The front end's next build has to size those buffers for the band and close its
+outputs again at that load. The top stays at r18, whose flow is the committed one; the trial
+flow of r21 to r26 is in the commit before the one that restores r18's.
