@@ -48,3 +48,5 @@ After the release
   ``signoff/pending`` (``flat_timing``).
 * CI (``.ci/run`` in a fresh clone with an empty HOME) on ``ca6fc89``, the state after the
   trials: CI passed in 386 s. ``make handoff`` and ``make handoff-revb`` were built again on it.
+* CI on ``952926d`` (documents, records and the flat run's summary changed since): CI passed in
+  394 s.

@@ -25,8 +25,9 @@ check added. CI passed on that commit in 433 s. Since then the flat timing
 checks the kit's slew and capacitance limits at every pin of the whole chip,
 and fails r18 on 498 pins; seven top trials (r20 to r26) that repeat the long
 nets were not adopted, and the top stays at r18. CI passed in 386 s on
-commit `ca6fc89`, which holds this state; `make handoff` and `make
-handoff-revb` were built again from it.
+commit `ca6fc89`, which holds this state, and in 394 s on `952926d`, whose
+later changes touch only documents and the flat run's summary; `make
+handoff` and `make handoff-revb` were built again from it.
 
 - Rev A: both partitions are signed off (`signoff run` whole with
   `--record`: SIGNOFF PASS, slice `slice_route_r11`, front end
