@@ -1,5 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
+# Thread counts are pinned for each level, because the placer, the router and the repairs give
+# the same result again only at the same count. The count is part of each stage's settings.
 NUM_CORES ?= 4
+cores_vdi_slice := 4
+cores_vdi_frontend := 4
+cores_vdi_top := 8
+cores = $(or $(cores_$(1)),$(NUM_CORES))
 BLOCK ?= vdi_slice
 
 SHELL := /usr/bin/env bash
@@ -27,7 +33,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 ORFS_ARGS ?=
 orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS)
+  NUM_CORES=$(call cores,$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS)
 
 # STAGE INPUTS
 # A stage is redone when the content of one of these files, the settings string or the stamp
@@ -118,7 +124,7 @@ define stage_rule
 $(call stamp,$(1),$(2)): $(if $(3),$(call stamp,$(1),$(3))) FORCE
 	@mkdir -p $$(@D)
 	@hash=$$$$( { $(if $(3),cat $(call stamp,$(1),$(3));) \
-	  echo '$(DONT_USE_CELLS) $(ORFS_ARGS)'; \
+	  echo '$(DONT_USE_CELLS) $(ORFS_ARGS) $(call cores,$(1))'; \
 	  sha256sum $(inputs_$(2)); } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $$@ ] && [ -f $(result_$(2)) ] && [ "$$$$(cat $$@)" = "$$$$hash" ]; then \
 	  echo "$(1) $(2): inputs unchanged, kept"; \

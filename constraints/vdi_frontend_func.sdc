@@ -25,7 +25,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 if {![info exists ::env(ABSTRACT_CORNER)]} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 3 [all_outputs]
+# Every output drives at most 80 um of top-level wire before the top's first repeater (the
+# top's rule for nets at the partitions, Specification, "Wires at the partitions' pins"):
+# 80 um at the platform's 0.173 fF/um, a quarter more for detours, and a repeater's input
+# give about 20 fF. With 3 fF here the port buffers were sized for no wire (BUFx2), and
+# the flat run read up to 1,196.8 ps of slew at the slices' inputs.
+set_load 20 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]

@@ -26,13 +26,16 @@ revb-rtl:
 	fi
 
 # Verilator lints with every warning class except unused signals, which Rev A has
-# on its scan inputs and on bits of wide differences. Slang elaborates each level
+# on its scan inputs and on bits of wide differences, and PROCASSINIT, which flags the merge
+# queue's simulation-only reset flag: it starts at zero by its declaration, because gate-level
+# runs start every flop at one, and it is set in a process (RTL freeze record, "Queue assertion
+# count"). The flag stands inside `ifndef SYNTHESIS and is no part of any netlist. Slang elaborates each level
 # as synthesis does, with the macros read from their Liberty views as black boxes.
 	@status=0; \
 	sources="$$(ls $(REVB_RTL)/*/*.sv | tr '\n' ' ')"; \
 	for level in $(REVB_LEVELS); do \
 	  log=$(REVB_LINT_DIR)/$$level.verilator.log; \
-	  if verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module $$level $$sources sim/*.sv > $$log 2>&1; then \
+	  if verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-PROCASSINIT --top-module $$level $$sources sim/*.sv > $$log 2>&1; then \
 	    echo "LINT PASS $$level"; \
 	  else \
 	    echo "LINT FAIL $$level: $$(grep -m 1 '^%' $$log)"; status=1; \
@@ -71,7 +74,7 @@ reva_results   = $(REVB_REVA)/$(1)/results/asap7/$(1)/eco
 reva_netlist   = $(REVB_REVA)/$(1)/results/asap7/$(1)/base/1_2_yosys.v
 revb_orfs      = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(call revb_work,$(1)) FLOW_VARIANT=revb \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS) $(REVB_ARGS_$(1))
+  NUM_CORES=$(call cores,$(1)) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS) $(REVB_ARGS_$(1))
 
 # The top merges Rev B's slice layout and reads its views.
 REVB_SLICE_VIEWS ?= $(call revb_work,vdi_slice)/abstract_revb

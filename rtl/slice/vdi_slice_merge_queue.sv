@@ -200,16 +200,25 @@ module vdi_slice_merge_queue #(
   always_comb begin
     free_after_shift = '0;
     for (int j = 0; j < DEPTH; j++) begin
-      free_after_shift = free_after_shift + 6'(~shifted_valid[j]);
+      free_after_shift = free_after_shift + 6'(!shifted_valid[j]);
     end
   end
 
-  // A scan load can leave the valid flags in any pattern until the next core reset.
+`ifndef SYNTHESIS
+  // The check is simulation only. It waits for the first core reset, because a gate-level run
+  // starts every flop at one, and a scan load can leave the valid flags in any pattern until
+  // the next core reset.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n & !scan_en) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen & rst_n & !scan_en) begin
       assert (6'(fresh_count) <= free_after_shift);
     end
   end
+`endif
 
   // FENCE
   logic [DEPTH-1:0] entry_holds_drain;

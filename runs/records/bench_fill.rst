@@ -121,8 +121,9 @@ runs with six:
    [6622000] %Error: vdi_slice_merge_queue.sv:210: Assertion failed in
              vdi_tb.dut.u_slice0.u_bank0.u_queue: 'assert' failed.
 
-The correction is not yet in the RTL (RTL freeze record, "Queue assertion count"), so the
-committed assertion is a check that cannot fail until the slice is rebuilt.
+The correction is now in the RTL with the slice's rebuild for the partitions' output load
+(RTL freeze record, "Queue assertion count"): the 13 runs pass on it, and the scratch copy with
+five held back fails ``test=fill`` at 6,622 ns and ``test=fence`` at 84,166 ns on it.
 
 Mutants
 -------

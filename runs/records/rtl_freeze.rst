@@ -57,7 +57,7 @@ the head stays valid through t + 2. A bank misses an issue only in the cycle of 
 and the slice's busy flag keeps one bank's drain reads at least seven cycles apart, so I is at
 least 2 and 16 entries suffice. Rev B's arbiter grants a drain in exactly one cycle, so the
 bound holds there too. A simulation assertion in the queue is meant to fail when a fresh input
-finds no free entry after the shift; as written it cannot (see "Queue assertion count" below). It is off while scan_en is high, because a scan load can leave the
+finds no free entry after the shift; as first written it could not (see "Queue assertion count" below). It is off while scan_en is high, because a scan load can leave the
 valid flags in any pattern until the next core reset.
 
 Review outcome: no fault. The reviewer's count model gave a worst case of 17 entries with five
@@ -129,24 +129,31 @@ Checks on the RTL: the 13 runs of ``make bench`` pass (``lane_words_per_cycle`` 
 ``test=reg_reset`` on the assertion at 6,128 ns, and without the assertion the same run fails
 on the bench's own check ("result beat changed before it moved").
 
-Queue assertion count (not yet corrected)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Queue assertion count
+~~~~~~~~~~~~~~~~~~~~~
 
-The testbench's fill runs showed that the assertion, as written, cannot fire. It sums
-``6'(~shifted_valid[j])``, which widens each bit before inverting it, so every entry adds 62
-or 63; a build with five entries held back dropped counts without it. Two corrections were
-tried on the signed-off slice:
+Reason: the testbench's fill runs showed that the assertion, as first written, could not fire.
+It summed ``6'(~shifted_valid[j])``, which widens each bit before inverting it, so every entry
+added 62 or 63; a build with five entries held back dropped counts without it. Two corrections
+were tried on the signed-off slice:
 
 * ``6'(!shifted_valid[j])`` alone. On a scratch copy with five held back the assertion then
-  fires in ``test=fill`` and ``test=fence``, and with six it stays quiet in all 13 runs, and
-  the synthesized slice netlist stays byte-identical (md5 3a20af4e of ``1_2_yosys.v``). But
+  fired in ``test=fill`` and ``test=fence``, and with six it stayed quiet in all 13 runs, and
+  the synthesized slice netlist stayed byte-identical (md5 3a20af4e of ``1_2_yosys.v``). But
   the front end's whole run, whose gate-level simulation starts every flop at one, then failed
-  all 24 gate-level runs: the slices' queues hold sixteen valid entries and four inputs before
-  the first core reset reaches them, and the assertion fired there.
-* The same with the check held off until the first reset (a simulation-only flag, with and
-  without ``ifndef SYNTHESIS``). That changes the synthesized netlist, so the slice's
-  databases, views and the top built on them would no longer match the RTL.
+  all 24 gate-level runs: the slices' queues held sixteen valid entries and four inputs before
+  the first core reset reached them, and the assertion fired there.
+* The same with the check held off until the first reset (a simulation-only flag). That
+  changed the synthesized netlist then, so the slice's databases, views and the top built on
+  them would no longer have matched the RTL, and the correction waited for the slice's next
+  rebuild.
 
-The correction with the reset guard therefore waits for the next rebuild of the slice, and
-the committed assertion still cannot fire. ``test=fill`` and the scoreboard catch a lost input
-meanwhile (a build with five held back fails both ``test=fill`` and ``test=fence``).
+Change: the slice is now built again for the partitions' output load (Specification, "Wires
+at the partitions' pins"), so the correction goes in with it. The count uses the logical
+negation, and the check, with the flag that waits for the first core reset, stands inside
+```ifndef SYNTHESIS``, which the flow's synthesis defines; it still stays off while
+``scan_en`` is high. Checks on the RTL: the 13 runs of ``make bench`` pass on the corrected
+RTL (``lane_words_per_cycle`` 4.0000, ``events_per_cycle`` 3.9378), and a scratch copy with
+five entries held back (``DEPTH - 5 - pending`` in the room rule) fails ``test=fill`` at
+6,622 ns and ``test=fence`` at 84,166 ns on this assertion. The front end's gate-level runs
+are judged by its next whole run.
