@@ -18,6 +18,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [get_ports {res_tvalid res_tlast res_tdata* res_tuser*}]
 set_load 3 [get_ports {lane_ready* reg_ack reg_rdata* scan_out*}]
+# The partitions' timing views carry no slew limit on their pins, so without this the top's
+# repairs and its own timing never judged a wire into or out of a partition (r18: 498 pins of
+# the whole chip over the kit's limit, seen only by flat timing). The kit's 320 ps limit now
+# stands on every pin of the top, the views' pins too.
+set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]

@@ -92,3 +92,24 @@ check-floorplan-bad:
 	grep -q "^FAIL no cell or macro in the keep-out (1 found stray_buffer)" build/vdi_top/check_bad/log
 	grep -q "^FAIL pins lane_\*: 200 on the west edge (1 elsewhere" build/vdi_top/check_bad/log
 	echo "floorplan check rejected the bad floorplan:"; grep "^FAIL" build/vdi_top/check_bad/log
+
+# SECOND CLOSING REPAIR
+# The closing repair routes the nets that it changes once more, and nothing judges them after
+# that: in r27 one such net (92 um from an INVx1 in the band to the register port's output
+# buffer at the north edge) came out at 351 ps of slew at SS, which the top's own run and flat
+# timing both failed. The top's closing repair therefore runs a second time on its own result
+# and extraction, and then the stage is finished as before. The second round also keeps a
+# larger setup margin, because flat timing read r27's increment paths into the slices up to
+# 6 ps worse than the top's timing on the views (the slices' input buffers see the real slew).
+ECO_SECOND_SETUP_MARGIN := 15
+eco_inputs_vdi_top += mk/top.mk
+top_eco_second = $(call final_results,vdi_top)2
+$(eval command_eco_once = $(value command_eco))
+command_eco = $(if $(filter vdi_top,$(1)),$(command_eco_once) && $(command_eco_second),$(command_eco_once))
+command_eco_second = rm -rf $(top_eco_second) && mkdir -p $(top_eco_second) && \
+  cp $(call final_results,vdi_top)/6_1_fill.sdc $(call final_results,vdi_top)/6_final.sdc && \
+  $(call orfs,vdi_top) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco_second \
+  ECO_RESULTS_DIR=$(top_eco_second) ECO_SETUP_MARGIN=$(ECO_SECOND_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
+  rm -rf $(call final_results,vdi_top) && mv $(top_eco_second) $(call final_results,vdi_top) && \
+  $(call orfs,vdi_top) FLOW_VARIANT=eco do-6_report do-gds

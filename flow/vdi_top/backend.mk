@@ -19,6 +19,14 @@ export CTS_TREE_ARGS = -sink_clustering_enable -sink_clustering_size 24 -sink_cl
 export GATE_DIRECT_FLOPS = 8
 # A leaf takes at most as many flops as the tree builder's clusters when stray flops join it.
 export LEAF_MAX_FLOPS = 24
+# and lies within this many um of the leaf's driver.
+export LEAF_REACH_UM = 25
+# A leaf with a register more than LEAF_SPLIT_UM (Manhattan) from its driver, or whose slowest
+# register reads over LEAF_SLEW_PS at the slow corner after the tree, is split (sign-off's limit
+# is 60 ps at TT; clock_balance.tcl gives the correlation). The tree builder's clusters reach up
+# to 30 um and passed; 5 of 174 leaves of a trial reached beyond 40 um, one of them 75 um.
+export LEAF_SPLIT_UM = 40
+export LEAF_SLEW_PS = 45
 export GATE_DIRECT_MASTER = ICGx4_ASAP7_75t_R
 # Alignment, at the slow corner without derates. A delay buffer is counted at 24 ps and each trim
 # buffer at the ps after it, from the slow Liberty at 1.4 to 2.9 fF, so a group lands within about
@@ -48,7 +56,12 @@ export CAP_MARGIN = 10
 export SLEW_MARGIN = 10
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = flow/common/route_margin.tcl
+# The partitions' margin (flow/common/route_margin.tcl), and every legalization of the repair
+# at global routing preceded by a move of the cells that stand on a partition
+# (flow/vdi_top/route_prepare.tcl).
+export PRE_GLOBAL_ROUTE_TCL = flow/vdi_top/route_prepare.tcl
+# Slew and capacitance repaired again on the final global route (flow/vdi_top/route_finish.tcl).
+export POST_GLOBAL_ROUTE_TCL = flow/vdi_top/route_finish.tcl
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = flow/vdi_top/final_rc.tcl

@@ -339,7 +339,10 @@ foreach iterm $::partition_pins {
 # The tree builder hangs a stray flop straight on a net that also drives buffers, a stage early.
 # Such a flop moves to the nearest net that drives flops only and has fewer than LEAF_MAX_FLOPS,
 # or else to a new sibling of the nearest leaf. Without that bound r17 put 40 flops on one leaf
-# of the band, whose far pins then saw 67 ps of clock slew at every corner.
+# of the band, whose far pins then saw 67 ps of clock slew at every corner. A leaf is reached
+# only within LEAF_REACH_UM of its driver: measured to the nearest pin instead, the spare flops
+# along the channel east of the front end joined one leaf a pin at a time, which then ran 84 um
+# and gave 61.0 ps of clock slew at TT (r21's whole run).
 set moved 0
 set kept 0
 set split 0
@@ -365,10 +368,10 @@ dict for {zone root} $::zone_roots {
             }
             lassign [center_of [$inst getBBox]] x y
             set open [lmap leaf $leaves {expr {[dict get $load $leaf] < $::env(LEAF_MAX_FLOPS) ? $leaf : [continue]}}]
-            set leaf [nearest_net $open $x $y]
-            if {$leaf eq "" || [distance_to $leaf $x $y] > $::env(GATE_REACH_UM)} {
-                set leaf [nearest_net $leaves $x $y]
-                if {$leaf eq "" || [distance_to $leaf $x $y] > $::env(GATE_REACH_UM)} {
+            set leaf [nearest_net $open $x $y 1]
+            if {$leaf eq "" || [distance_to $leaf $x $y 1] > $::env(LEAF_REACH_UM)} {
+                set leaf [nearest_net $leaves $x $y 1]
+                if {$leaf eq "" || [distance_to $leaf $x $y 1] > $::env(LEAF_REACH_UM)} {
                     incr kept
                     continue
                 }
@@ -392,6 +395,110 @@ utl::info FLW 969 "Moved $moved flops from branch nets to leaf nets, with $split
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# CLOCK SLEW AT THE LEAVES
+# Sign-off bounds the slew at every clock pin at 60 ps at TT. r18 passed with 54.9 ps, on pins
+# whose placement estimate here read 50 ps at TT and 56 ps at the slow corner, and the trials r21
+# and r26 missed by 1.0 and 3.4 ps on leaves strung along a channel. A trial on r26's flow then
+# missed by 2.3 ps on a spare flop that the tree builder had hung 66 um from its leaf's driver,
+# where the estimate had read under 50 ps. A leaf (a buffer that drives registers only) is
+# therefore split when a register lies more than LEAF_SPLIT_UM from its driver, or when its
+# slowest register reads over LEAF_SLEW_PS at the slow corner: a copy of its driver on the same
+# net takes the registers beyond reach, or else the half of them on the far side of the leaf's
+# longer axis, and stands at their centre. Splitting repeats while a leaf is over.
+proc register_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+            return {}
+        }
+        lappend loads $iterm
+    }
+    return $loads
+}
+proc manhattan {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+set leaf_splits 0
+for {set round 1} {$round <= 3} {incr round} {
+    # Leaves with a slow register, by their worst slew.
+    set over [dict create]
+    foreach pin [get_pins -hierarchical */CLK] {
+        set slew [get_property $pin slew_max]
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set name [$net getName]
+        if {![dict exists $over $name] || [dict get $over $name] < $slew} {
+            dict set over $name $slew
+        }
+    }
+    set changed 0
+    dict for {name slew} $over {
+        set net [$::block findNet $name]
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set loads [register_loads $net]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set origin [center_of [[$driver getInst] getBBox]]
+        set points [lmap iterm $loads {center_of [[$iterm getInst] getBBox]}]
+        set far {}
+        foreach iterm $loads point $points {
+            if {[manhattan $origin $point] > $::env(LEAF_SPLIT_UM)} {
+                lappend far $iterm
+            }
+        }
+        if {[llength $far] == [llength $loads] || ([llength $far] == 0 && $slew > $::env(LEAF_SLEW_PS))} {
+            if {[llength $loads] < 2} {
+                continue
+            }
+            set xs [lmap point $points {lindex $point 0}]
+            set ys [lmap point $points {lindex $point 1}]
+            set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                            ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+            set order [lsort -real -index 1 [lmap iterm $loads point $points {list $iterm [lindex $point $axis]}]]
+            set half [expr {[llength $order] / 2}]
+            set low [lrange $order 0 [expr {$half - 1}]]
+            set high [lrange $order $half end]
+            set at [lindex $origin $axis]
+            set low_mean [mean_of [lmap item $low {lindex $item 1}]]
+            set high_mean [mean_of [lmap item $high {lindex $item 1}]]
+            set far [lmap item [expr {abs($high_mean - $at) >= abs($low_mean - $at) ? $high : $low}] {lindex $item 0}]
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set far_points [lmap iterm $far {center_of [[$iterm getInst] getBBox]}]
+        set cx [mean_of [lmap point $far_points {lindex $point 0}]]
+        set cy [mean_of [lmap point $far_points {lindex $point 1}]]
+        set parent [[[$driver getInst] findITerm A] getNet]
+        set buffer [add_buffer clock_leaf_slew_$leaf_splits [[[$driver getInst] getMaster] getName] $parent $cx $cy]
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect [output_net $buffer]
+        }
+        utl::info FLW 966 [format "Leaf %s (%d registers, %.1f ps at the slow corner) split: %d registers to %s at (%.1f, %.1f)." \
+            $name [llength $loads] $slew [llength $far] [$buffer getName] $cx $cy]
+        incr leaf_splits
+        incr changed
+    }
+    if {$changed == 0} {
+        break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+}
+utl::info FLW 965 "$leaf_splits leaves split for registers beyond $::env(LEAF_SPLIT_UM) um or clock slew over $::env(LEAF_SLEW_PS) ps."
 
 proc measured {group} {
     set entry [dict get $::groups $group]

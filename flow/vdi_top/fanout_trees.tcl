@@ -39,3 +39,8 @@ foreach {name prefix} {scan_en scan_enable_tree core_rst_n core_reset_tree port_
 
 # NETS ACROSS THE FRONT END
 chain_crossing_nets {scan_en core_rst_n port_rst_clk_n port_rst_reg_n}
+
+# NETS AT THE PARTITIONS
+# Every other net that ends at a partition's pin and runs over 80 um gets repeaters. In r18 the
+# slew at a partition's input passed 320 ps on most nets beyond 160 um (routed, on the views).
+chain_long_nets 80.0

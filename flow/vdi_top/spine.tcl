@@ -27,8 +27,10 @@ set ::band_north $top_outline(band_north)
 set ::core [list $top_outline(core_llx) $top_outline(core_lly) $top_outline(core_urx) $top_outline(core_ury)]
 
 # No buffer may stand on a partition or in the band over the keep-out's width, which has no
-# rows. A point there moves 1 um past the nearest edge that leads out of all of them.
-set ::forbidden [list [list $::lane_west $::band_south [expr {$top_outline(keepout_x) + $reach}] $::band_north]]
+# rows. A point there moves 1 um past the nearest edge that leads out of all of them. The band's
+# box reaches 1 um past the slices' edges, because a point on the seam between the band and a
+# slice is outside both and yet has no row within 20 um over that width.
+set ::forbidden [list [list $::lane_west [expr {$::band_south - 1}] [expr {$top_outline(keepout_x) + $reach}] [expr {$::band_north + 1}]]]
 foreach inst [$::block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
@@ -344,3 +346,59 @@ set ::spacing 60.0
 set ::chain_master BUFx6f_ASAP7_75t_L
 set ::levels {24 20 BUFx4f_ASAP7_75t_L 8 60 BUFx6f_ASAP7_75t_L 8 120 BUFx6f_ASAP7_75t_L 8 400 BUFx6f_ASAP7_75t_L}
 set ::inserted 0
+
+# A net that ends at a partition's pin and runs further than limit um along its route gets
+# repeaters through the channels, spaced as the spine's chains. The partitions' timing views
+# carry no slew limit on their pins, so the stock repair leaves such a net alone however long
+# it is: in top run r18 the front end's port buffers (BUFx2) drove 220 um to the east slices
+# with 1,136 ps of slew at the slice's pin in flat timing (limit 320 ps). Clock nets are left
+# to the tree, and nets that are marked keep their wiring.
+proc chain_long_nets {limit} {
+  set ::prefix band_repeater
+  set before $::inserted
+  set long {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set clock 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $bterm
+      } else {
+        lappend loads $bterm
+      }
+    }
+    if {$clock || $driver eq ""} {
+      continue
+    }
+    set at_partition [expr {[string match *dbITerm* $driver] && [[[$driver getInst] getMaster] isBlock]}]
+    set origin [term_point $driver]
+    set worst 0.0
+    foreach load $loads {
+      if {!$at_partition && !([string match *dbITerm* $load] && [[[$load getInst] getMaster] isBlock])} {
+        continue
+      }
+      set worst [expr {max($worst, [path_length [route $origin [term_point $load]]])}]
+    }
+    if {$worst > $limit} {
+      lappend long $net
+    }
+  }
+  foreach net $long {
+    build_tree $net 1
+  }
+  utl::info FLW 979 "[expr {$::inserted - $before}] band repeaters on [llength $long] nets at the partitions longer than $limit um."
+}
