@@ -280,14 +280,41 @@ a check has run, and what it gave, is kept in the run records and not here.
        ``repair_design -max_wire_length 80`` (r19) stopped at global
        routing, where a repair buffer stood too far from any row.
      - serious
-     - Open (pending ``flat_timing``). Repeaters placed along the spine's
-       path on every net at a partition over 80 um took flat setup to
-       +14.5 ps and the pins over the limit to 25 (r21), but no trial of
-       r20 to r26 kept every other check of the top's whole run (top route
-       record); the top stays at r18. Specification, "Wires at the
-       partitions' pins", names the next attempt.
+     - Open (pending ``flat_timing``), mostly fixed in r27: the partitions
+       budget 20 fF on every output, the top's SDC puts the kit's slew limit
+       on the views' pins, nets over 80 um get repeaters from the floorplan,
+       and slew is repaired again on the final global route and by a second
+       closing repair (top route record, r27). Flat timing then reads no pin
+       over the slew or capacitance limit and setup 2.4 ps short on one
+       increment path, which the slice's view reads 44 ps better than flat
+       timing.
      - ``make flat-timing`` with its slew and capacitance limits, and the
-       planted 20 ps limit in ``make flat-timing-bad``; top runs r20 to r26
+       planted 20 ps limit in ``make flat-timing-bad``; top runs r20 to r27
+   * - R4-3
+     - Found by a trial of the band repeaters on the views of r15 and r11
+       (top route record, r27). Nets that the global router routed again
+       last came out round a slice by the die's edge (56 nets, 270 to 316 um
+       for 60 to 90 um of path, up to 956 ps of slew), and neither the stock
+       repair at global routing, which runs before those routes, nor the
+       closing repair, which buffers along a net's estimate, judged them.
+       After r27's first closing repair one net that it had routed again read
+       351.1 ps of slew.
+     - serious
+     - Fixed in r27: slew and capacitance are repaired on the final global
+       route (``flow/vdi_top/route_finish.tcl``), and the top's closing
+       repair runs a second time on its own result (``mk/top.mk``). r27 has
+       3 detoured nets and no pin over the slew limit.
+     - the top's whole run (sign-off ``electrical``) and ``make
+       flat-timing`` on r27
+   * - R4-4
+     - Found by reading the flat miss of r27. The slice's timing view reads
+       the path into ``u_slice2/inc_entry[88]`` 44 ps better than flat
+       timing does (+41.6 against -2.4 ps), so the top's repairs, which time
+       on the views, cannot see the last flat miss. The cause inside the
+       view was not traced.
+     - minor
+     - Open (pending ``flat_timing``).
+     - ``make flat-timing``
    * - RB-1
      - Found by the review of the Rev B plan. The Rev B arbiter joins the
        four banks' requests and queue heads into one decision and returns it

@@ -191,11 +191,11 @@ result pins, because from the west edge slice 2's scan output needed about
 * The block has one supply domain (VDD, VSS). Its 20 SRAM macros draw 64 mW
   in the drop analysis, 3 mW for each of the 16 register files and 4 mW for
   each of the four 256 x 64 SRAMs.
-* The whole block draws 196.3 mW at the typical corner in the sustained
-  workload (sign-off power of top_route_r18, with each partition's own run),
+* The whole block draws 196.9 mW at the typical corner in the sustained
+  workload (sign-off power of top_route_r27, with each partition's own run),
   about 280 mA at 0.7 V. Spread over the 32 VDD and 29 VSS bumps that is
   about 8.8 mA and 9.7 mA a bump on average. The worst static drop is 1.44%
-  of the supply (10.0 mV).
+  of the supply (10.1 mV).
 
 Hand-off views
 --------------
@@ -219,9 +219,12 @@ that the level's last whole sign-off run judged.
      - timing model of each level at SS, TT and FF, each written in a session
        of its own from an SDC without a driving cell. The models carry no
        slew or capacitance limit on their pins: keep the slew at every input
-       within the kit's 320 ps and the load on every output within what a
-       ``BUFx2_ASAP7_75t_R`` port buffer drives, and check both in flat timing,
-       as the project's own flat run does for the partitions inside the top
+       within the kit's 320 ps and the load on every output within 20 fF (the
+       partitions' budget, about 80 um of wire and one repeater; a few front-end
+       outputs are still ``BUFx2_ASAP7_75t_R``), and check both in flat timing,
+       as the project's own flat run does for the partitions inside the top,
+       whose SDC puts the 320 ps on the views' pins. Flat timing read one
+       slice input path 44 ps slower than the slice's view does
    * - netlist
      - final Verilog netlist of each level (``6_final.v``)
    * - SPEF

@@ -548,6 +548,13 @@ transition and the platform's wire figures (M6 0.176 fF/um and 11.9 ohm/um).
 
 At the typical corner the same tables give about 70% of these figures.
 
+The tree builder does not always keep a leaf within its clusters' 20 um: a stray flop joins a
+leaf only within 25 um of the leaf's driver, and after the tree a leaf with a register more
+than 40 um from its driver, or with a register over 45 ps at the slow corner on the placement
+estimate, is split, a copy of its driver taking the far registers (``LEAF_SPLIT_UM``,
+``LEAF_SLEW_PS``). A trial without the split failed the 60 ps at TT by 2.3 ps on a spare flop
+hung 66 um from its driver; r27 split three leaves and read 41.6 ps at TT.
+
 Clock routing
 ~~~~~~~~~~~~~
 
@@ -817,23 +824,33 @@ Wires at the partitions' pins
 
 The partitions' timing views carry no slew or capacitance limit on their pins, so the top's
 stock repair never buffers a net that ends at a partition, however long it is, and the top's
-own timing reads such a net through the view's tables. In the top as built (r18) the front
-end's port buffers (BUFx2) drive up to 220 um of wire to the east slices: the views read those
-paths as met, while the flat timing of the whole chip reads 1,196.8 ps of slew at a slice's
+own timing read such a net through the view's tables. In the top of r18 the front
+end's port buffers (BUFx2) drove up to 220 um of wire to the east slices: the views read those
+paths as met, while the flat timing of the whole chip read 1,196.8 ps of slew at a slice's
 input against the kit's 320 ps, 498 pins over the limit, and setup 128.2 ps short on 15 of
-them. The flat run (``make flat-timing``) is the only check of the slew at those pins.
+them.
 
-Part of the cause is the partitions' budget: their SDC sets 3 fF on every output, so each port
-buffer is sized for no wire at all, where the band gives it 20 to 80 fF over 60 to 220 um; the
-longest of those nets need repeaters whatever drives them. The trials
-r20 to r26 (top route record, "r20 to r26") gave the long nets repeaters from the floorplan
-along the spine's path instead, BUFx6f at most 60 um apart outside the partitions and the
-keep-out's span, and moved repair buffers off the partitions before each legalization at
-global routing. That took flat setup to +14.5 ps and the pins over the limit to 25 (r21), but
-each run then missed another check of the top's whole run by a few ps or pins, and every
-repeater given to the 60 to 80 um nets overfilled an entrance of the band. The next attempt is
-a realistic output load in the partitions' constraints, which builds both partitions again,
-with the band repeaters of r21 for the nets over 80 um; it has not been run.
+Part of the cause was the partitions' budget: their SDC set 3 fF on every output, so each port
+buffer was sized for no wire at all, where the band gives it 20 to 80 fF over 60 to 220 um. The
+design as built since r27 (top route record, "r27") answers it at both levels:
+
+* Every partition output is budgeted at 20 fF, the load of the 80 um of wire that the top allows
+  before its first repeater (80 um at the platform's 0.173 fF/um, a quarter more for detours,
+  one repeater's input). The front end then sizes up the port buffers of the paths that need it
+  (226 of its 560 increment outputs are BUFx5 or BUFx6f) and keeps BUFx2 where the budget is
+  met at that load.
+* Every other signal net that ends at a partition's pin and runs more than 80 um along the
+  spine's path gets repeaters (BUFx6f at most 60 um apart, outside the partitions and the
+  keep-out's span) from the floorplan, before the first repair, and the repair buffers of
+  global routing that land on a partition are moved off it before each legalization.
+* The top's SDC puts the kit's 320 ps slew limit on every pin of the top, the views' pins too,
+  so the top's repairs and its own timing judge the wires into and out of the partitions.
+* Slew and capacitance are repaired again on the final global route, and the top's closing
+  repair runs twice, because a net that a repair routes again can come out round a slice.
+
+With that, flat timing of r27 reads no pin over the kit's slew or capacitance limit at SS or FF
+and setup 2.4 ps short on one increment path into an east slice, which the slice's view reads
+44 ps better than flat timing does; the flat run stays the check of those paths.
 
 The rule that verification needs is this: after placement no signal net may have pins west of
 the front end and pins east of it that both lie within its height. The clock tree must follow

@@ -112,3 +112,13 @@ chip_flat_r26,chip,flat timing on r26 (func SS setup -22.8 ps on 1 endpoint; 29 
 chip_flat_r18_limits,chip,flat timing on r18 with the kit's slew and capacitance limits (498 pins over 320 ps at SS and 185 at FF; setup and hold as chip_flat_r18),-128.2,-823.1,25.8,not run,not run,not recorded,118151 all levels,2026-12-26
 top_route_r18_again,vdi_top,whole run on the restored r18 after the trials (SIGNOFF OPEN: 28 pass; control mutants open; figures equal the recorded ones),16.3,0.0,7.5,0,0,2457.4 own cells,17663 placed,2026-12-26
 revb_top_b4_again,vdi_top,Rev B ECO built again on the restored r18 (whole run with --record: SIGNOFF OPEN on levels; XOR empty with 86642456 shapes; figures equal the recorded ones),16.3,0.0,7.5,0,0,2457.4 own cells,12261 synthesized,2026-12-26
+slice_route_r12,vdi_slice,whole sign-off run after the closing repair (20 fF on every output; queue assertion corrected; SIGNOFF PASS),13.7,0.0,15.0,0,0,4310.0,28248 synthesized,2026-12-26
+frontend_route_r16,vdi_frontend,whole sign-off run after the closing repair (20 fF on every output; SIGNOFF PASS),26.5,0.0,15.0,0,0,2583.1,13512 synthesized,2026-12-26
+top_route_r27t,vdi_top,trial of r26's flow and a leaf split on the views of r15 and r11 (sign-off --only clocks timing after the closing repair: 32 slew pins on detoured nets and clock slew 62.3 ps; dropped),-11.7,-11.7,13.7,0,not run,not recorded,not recorded,2026-12-26
+top_grt_r27,vdi_top,global route with the kit's slew limit on the views' pins and repair on the final global route (slew violations 40 then 3 then 2 after timing repair),27.2,0.0,16.9,0,not run,not recorded,not recorded,2026-12-26
+top_route_r27a,vdi_top,whole sign-off run after one closing repair (SIGNOFF OPEN: electrical 2 pins over the slew limit on one net routed again by the repair; control mutants),see record,see record,see record,0,0,not recorded,not recorded,2026-12-26
+chip_flat_r27a,chip,flat timing after one closing repair (func SS setup -3.2 ps on 1 endpoint; 2 slew pins at SS; FF passes),-3.2,-3.2,27.9,not run,not run,not recorded,not recorded,2026-12-26
+top_route_r27,vdi_top,whole sign-off run after the second closing repair (SIGNOFF OPEN: 28 pass; control mutants 13 of 20),28.3,0.0,12.9,0,0,2718.9,19236 placed,2026-12-26
+chip_flat_r27,chip,flat timing on r27 (func SS setup -2.4 ps on 1 endpoint; 0 slew and 0 capacitance pins at SS and FF; FF setup +224.8 and hold +12.9; shift passes),-2.4,-2.4,27.9,not run,not run,not recorded,123215 all levels,2026-12-26
+revb_slice_b3,vdi_slice,Rev B ECO on slice_route_r12 (whole run with --record: SIGNOFF OPEN on mutants 25 of 30; XOR empty with 4526957 shapes),13.9,0.0,15.3,0,0,4310.0,27863 synthesized,2026-12-26
+revb_top_b5,vdi_top,Rev B ECO on top_route_r27 (whole run with --record: SIGNOFF OPEN on levels; 29 pass; XOR empty with 87485011 shapes),28.3,0.0,12.9,0,0,2718.9,12261 synthesized,2026-12-26

@@ -50,3 +50,12 @@ After the release
   trials: CI passed in 386 s. ``make handoff`` and ``make handoff-revb`` were built again on it.
 * CI on ``952926d`` (documents, records and the flat run's summary changed since): CI passed in
   394 s.
+* r27 rebuilt every level from an empty build folder: both partitions with a 20 fF budget on
+  every output and the corrected queue assertion (partition load record), the top with band
+  repeaters, the kit's slew limit on the views' pins, a repair on the final global route,
+  split clock leaves and a second closing repair (top route record, "r27"). Both partitions
+  SIGNOFF PASS; the top SIGNOFF OPEN on its control mutants only; flat timing 0 slew pins and
+  -2.4 ps on one endpoint. Rev B was built again on r27 (Rev B build record, "Rev B on r27").
+  The design has changed since the release (RTL of the slice's queue assertion, constraints
+  and flow), so the release's figures stand for ``e50446d`` only; no new release is recorded,
+  because the top is not signed off.

@@ -88,3 +88,34 @@ Not run or not met
 * Rev B's top uses the two sets beside ``u_regs``, so the register block's cells are 31.8 um
   from the nearest unused full set after Rev B.
 * Flat timing was not run on Rev B. Rev B changes no path between the levels.
+
+Rev B on r27
+------------
+
+Every level of Rev A was built again (r27: partition load record, top route record "r27"), and
+the same ECO stages were run on the new finished databases with ``make revb-abstract-vdi_slice``
+(patched RTL, Rev B synthesis, the slice's ECO and its views) and ``make revb-synth-vdi_top
+revb-patch-vdi_top``. The slice's patch drew on spare sets 0 and 1 beside ``u_arbiter`` and on
+sets 35, 2, 46, 18 and 4 for the banks (39 spare cells, 84 pin swaps within 50 ps of the clock);
+the top's on sets 0 and 1 beside ``u_regs`` and set 3 beside ``read_data[2]`` (16 spare cells).
+The Rev B lint (``make revb-rtl``) now waives Verilator's PROCASSINIT, which flags the merge
+queue's simulation-only reset flag of the corrected assertion (RTL freeze record).
+
+=================================== ======================== ========================
+Figure                              Slice (``revb_slice_b3``) Top (``revb_top_b5``)
+=================================== ======================== ========================
+Whole run                           OPEN: 28 pass, mutants   OPEN: 29 pass, levels
+Setup func SS                       +13.9 ps                 +28.3 ps
+Hold                                +15.3 ps                 +12.9 ps (FF)
+Mutants, all / control              25 / 16 of 30 / 20       27 / 14 of 30 / 20
+Frozen (placement, base layers,     0 changes                0 changes
+pins, ports, outline)
+XOR under M1 (``make revb-xor``)    no difference,           no difference,
+                                    4,526,957 shapes         87,485,011 shapes
+Spares (``make check-spares``)      2.08% left, reach        2.64% left, reach
+                                    21.2 um (passes)         82.4 um (fails)
+=================================== ======================== ========================
+
+The slice's five surviving mutants are the same five as on r11 (12, 20, 21, 25, 31). The top's
+spare reach fails at the same repair buffer as Rev A's top (``wire6299`` in the gap between the
+south slices), not beside ``u_regs``. Flat timing was not run on Rev B.

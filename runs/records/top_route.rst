@@ -428,3 +428,73 @@ settings), -38.4 ps at 20 fF and -105.6 ps at 40 fF, and the worst output slew 6
 203.7 ps. The front end's next build has to size those buffers for the band and close its
 outputs again at that load. The top stays at r18, whose flow is the committed one; the trial
 flow of r21 to r26 is in the commit before the one that restores r18's.
+
+r27: the partitions' output load, limits at the views' pins, repair on the final global route
+--------------------------------------------------------------------------------------------
+
+Every level was built again in an empty build folder. The partitions were built with 20 fF on
+every output (partition load record): ``slice_route_r12`` and ``frontend_route_r16``, both
+SIGNOFF PASS in their whole runs. The top took the flow of r26 (band repeaters on nets at the
+partitions over 80 um, cells moved off the partitions before each legalization at global
+routing, leaf reach of 25 um) with four changes, each from a reading of a trial or of r27's own
+stages:
+
+* ``constraints/vdi_top_func.sdc`` and ``vdi_top_shift.sdc`` put the kit's 320 ps on every pin
+  of the top (``set_max_transition 320 [current_design]``), so that the top's repairs and its
+  own timing judge the pins of the partitions' views, which carry no limit of their own.
+* ``flow/vdi_top/route_finish.tcl`` (the step after global routing) reads slew and
+  capacitance on the final global route and repairs them until none is left or a round adds no
+  buffer, then repairs timing once more and judges the changed nets again. A trial of r26's
+  flow on the views of r15 and r11 (not recorded as a run of its own) had shown why: 56 nets
+  came out of global routing round a south or north slice by the die's edge, 270 to 316 um for
+  a path of 60 to 90 um (their guides already ran so), with up to 956 ps of slew, and neither
+  the stock repair, which runs before the last incremental routes, nor the closing repair,
+  which buffers along a net's estimate, touched them (32 pins over in that trial's sign-off
+  electrical check). In r27 the rounds read 40, 3, 3, 3 and 3 violations, then 11 and 2 after
+  the timing repair; global routing ended at setup +27.2 ps and hold +16.9 ps (margins 30 and
+  18 ps), with 2 slew violations on the estimate.
+* ``flow/vdi_top/clock_balance.tcl`` splits a clock leaf whose registers reach more than
+  ``LEAF_SPLIT_UM`` (40 um) from its driver or whose slowest register reads over
+  ``LEAF_SLEW_PS`` (45 ps) at the slow corner after the tree. The same trial had failed clock
+  slew at 62.3 ps (TT) on a spare flop that the tree builder had hung 66 um from its leaf's
+  driver, where the estimate read under 50 ps. In r27 three leaves were split (2, 3 and 5
+  registers moved).
+* The top's closing repair runs twice (``mk/top.mk``), the second time on the first's result
+  and extraction with a setup margin of 15 ps, because the first pass routes the nets it
+  changes and nothing judges them again: after the first pass the whole run failed slew on one
+  net (92 um from ``u_reg_port/_279_``, an INVx1 in the band, to the register port's output
+  buffer at the north edge, 351.1 ps at SS), and flat timing read the same pin and setup
+  -3.2 ps on one endpoint. The second pass found 2 slew violations, changed 71 cells and routed
+  759 nets again.
+
+Results (second closing repair, ``top_route_r27``):
+
+=============================== ================================= =================================
+Figure                          r18                               r27
+=============================== ================================= =================================
+Top whole run                   OPEN: 28 pass, control mutants    OPEN: 28 pass, control mutants
+Setup at SS (top, on the views) +16.3 ps                          +28.3 ps
+Hold                            +7.5 ps                           +12.9 ps
+Clock slew, TT                  54.9 ps                           41.6 ps
+Port skew, SS                   18.2 ps                           19.4 ps (bar 47.15)
+IR drop VSS                     1.44 %                            1.44 % (VDD 1.06 %)
+Cells placed at the top         17,663                            19,236 (123,215 in all levels)
+Flops' spread SS / FF           36.6 / 45.7 ps (bar 47)           41.9 / 46.1 ps
+Flat setup, func SS             -128.2 ps on 15 endpoints         -2.4 ps on 1 endpoint
+Flat hold, FF                   +7.5 ps                           +12.9 ps
+Flat slew at SS / FF            498 / 185 pins over 320 ps        0 / 0 (worst slack +8.7 ps)
+Routed nets with a detour       20                                3
+=============================== ================================= =================================
+
+A detour here is a routed signal net longer than 1.6 times its pins' half perimeter plus
+40 um (a probe script on ``6_final.odb``, not committed; r21 also had 20, the trial 56).
+
+The flat miss is one path, ``u_frontend/g_output[2].u_output/inc_entry[88]`` to
+``u_slice2/u_bank1/in_slot[14]``, from the front end's east edge through the south lane to the
+east slice: it reaches the slice's pin 440 ps after the front end's port, where the budget
+gives the band 300 ps, and the slice takes 229 ps from its pin to the register through two
+hold buffers and a BUFx2 input buffer. The top's own timing on the views reads the same path at
++41.6 ps (an OpenSTA session on the finished database with the flow's extraction, not
+committed), so the slice's view is 44 ps optimistic at that pin against flat timing, which is
+why neither closing repair saw it, also with the second pass's 15 ps margin. Flat timing
+(``make flat-timing``) stays the only check that reads it.

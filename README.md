@@ -9,53 +9,51 @@ every lane has marked a position's dwell complete, the position's eight
 block is built in ASAP7 at 1.06 GHz in three levels: the top (`vdi_top`),
 one front end (`vdi_frontend`, four 256 x 64 SRAMs) and four accumulator
 slices placed from one master (`vdi_slice`, four 128 x 64 register files
-each), 118,151 placed cells in all.
+each), 123,215 placed cells in all.
 
 ![Finished top level](doc/images/vdi_top_route.png)
 
-The picture is the finished top of `top_route_r18`: the front end at the
+The picture is the finished top of `top_route_r27`: the front end at the
 west, the keep-out over the sensor's supply TSVs at the west end of the
 middle band with its two empty lanes, and the slices north and south of the
 band.
 
 **Status: not signed off.** Release 1.0 is recorded at commit `e50446d`
-(`runs/records/release.rst`), from which every figure below comes, with the
-open items below, except the flat run's slew figures, which the later flat
-check added. CI passed on that commit in 433 s. Since then the flat timing
-checks the kit's slew and capacitance limits at every pin of the whole chip,
-and fails r18 on 498 pins; seven top trials (r20 to r26) that repeat the long
-nets were not adopted, and the top stays at r18. CI passed in 386 s on
-commit `ca6fc89`, which holds this state, and in 394 s on `952926d`, whose
-later changes touch only documents and the flat run's summary; `make
-handoff` and `make handoff-revb` were built again from it.
+(`runs/records/release.rst`). Since then every level has been built again
+from an empty build folder (r27): both partitions with a 20 fF budget on
+every output, and the top with repeaters on the long nets at the
+partitions, the kit's slew limit on the views' pins, a repair on the final
+global route, clock leaves split where they reach too far, and a second
+closing repair. The figures below come from those runs unless a row names
+another; the release record keeps Release 1.0's.
 
 - Rev A: both partitions are signed off (`signoff run` whole with
-  `--record`: SIGNOFF PASS, slice `slice_route_r11`, front end
-  `frontend_route_r15`, both run again on the final RTL). The top
-  (`top_route_r18`) ends SIGNOFF OPEN: 28 checks pass, among them setup,
-  hold, clocks, port skew, IR drop, DRC, LVS and routing, and the control
-  mutants are caught 13 of 20 against a bar of 14. None of the seven
-  survivors can be shown at the ports by a legal input (top mutants record).
-  Its last whole run wrote r18's figures to `runs/signoff.csv` with
-  `--record`; that run is not a sign-off.
+  `--record`: SIGNOFF PASS, slice `slice_route_r12`, front end
+  `frontend_route_r16`). The top (`top_route_r27`) ends SIGNOFF OPEN: 28
+  checks pass, among them setup, hold, electrical, clocks, port skew, IR
+  drop, DRC, LVS, routing and levels, and the control mutants are caught 13
+  of 20 against a bar of 14. None of the seven survivors can be shown at the
+  ports by a legal input (top mutants record). Its whole run wrote r27's
+  figures to `runs/signoff.csv` with `--record`; that run is not a
+  sign-off.
 - Rev B: the bench, the Rev B bench and the model pass on Rev B's RTL. Both
   changed levels are built by the metal-only ECO on Rev A's finished
-  databases, keep every cell in place and give an empty XOR below M1. Rev B's
-  slice passes every check of its whole run but the mutants over all
-  modules (25 of 30 against 26, five survivors in queue entries that no
-  input meets): setup +1.2 ps, hold +14.4 ps, frozen, equivalence, DRC and
-  LVS. Rev B's top passes 29 checks of its own, mutants included, and is
-  open only on its levels check, which follows the slice. Rev B is not
-  signed off. `make handoff` and `make handoff-revb` build both revisions'
-  views.
+  databases of r27, keep every cell in place and give an empty XOR below
+  M1. Rev B's slice passes every check of its whole run but the mutants
+  over all modules (25 of 30 against 26, five survivors in queue entries
+  that no input meets): setup +13.9 ps, hold +15.3 ps, frozen, equivalence,
+  DRC and LVS. Rev B's top passes 29 checks of its own, mutants included
+  (setup +28.3 ps, hold +12.9 ps), and is open only on its levels check,
+  which follows the slice. Rev B is not signed off.
 - The project's own scripts: clock tree, scan, four-state reset, latency,
-  SLVT, floorplan and the XOR pass; flat timing misses setup by 128.2 ps on
-  15 front-end-to-slice nets and the kit's slew limit on 498 pins, and the
-  top's spare share is 3.15% against 2.5%.
+  SLVT, floorplan and the XOR pass; flat timing reads no pin over the
+  kit's slew or capacitance limits and misses setup by 2.4 ps on one
+  front-end-to-slice path; the top's spare check fails (2.69% against
+  2.5%, and a repair buffer 82.4 um from the nearest set).
 
 Every open item stands in `signoff/pending` with its figure, cause and
 attempts. The RTL was frozen at commit `7863861` and changed after it for
-three findings, each with its reason and review (`runs/records/rtl_freeze.rst`).
+four findings, each with its reason (`runs/records/rtl_freeze.rst`).
 
 ## Open items
 
@@ -64,26 +62,19 @@ three findings, each with its reason and review (`runs/records/rtl_freeze.rst`).
   compare whose two slots are the same slot, one in a reset of a strobe that
   no one reads during the reset, and two change only timing that the
   interface leaves free.
-- Flat timing: at SS, setup -128.2 ps on 15 inputs of the east slices and
-  498 pins over the kit's 320 ps slew limit (worst 1,196.8 ps), on nets of
-  up to 220 um from the front end's BUFx2 port buffers, which the
-  partitions' views, carrying no pin limit, show the top as met. Repeaters
-  placed along the spine's path took flat setup to +14.5 ps and the slew
-  misses to 25 pins (r21), but none of the trials r19 to r26 kept every
-  other check of the top's whole run (clock slew 61.0 ps in r21; slew,
-  setup and clock slew in r23 and r26; global-route overflow in r22, r24
-  and r25). The next attempt is a realistic output load in the partitions'
-  constraints (Specification, "Wires at the partitions' pins").
-- Top spare cells: 3.15% of the cell area against 1.8% to 2.5%, with the
-  25 um reach met (22.5 um). The top's own logic is spread thinly over the
-  die, and a smaller set at the top would change the spare stage of every
-  level.
-- The merge queue's assertion cannot fire as written; its correction
-  changes the slice's netlist and waits for the slice's next rebuild.
+- Flat timing: at SS, setup -2.4 ps on one path from the front end through
+  the south lane into an east slice, which the slice's view reads 44 ps
+  better than flat timing, so the top's repairs do not see it. No pin of
+  the whole chip is over the kit's slew or capacitance limit (r18: 498
+  pins, -128.2 ps on 15 endpoints). Top route record, "r27".
+- Top spare cells: 2.69% of the cell area against 1.8% to 2.5%, and a
+  repair buffer of global routing in the gap between the south slices
+  stands 82.4 um from the nearest full set (bar 25 um). The sets are
+  planned at placement, before the repairs add cells there.
 - Rev B's slice: mutants over all modules 25 of 30 against 26 (the same
   unreachable queue entries), which also fails Rev B's top's levels check.
-- Rev B's top uses the two spare sets beside the register block, so after
-  Rev B the register block lies 31.8 um from the nearest unused full set.
+- Rev B's top: the spare check fails as Rev A's (2.64%, the same repair
+  buffer 82.4 um from a set); the two sets beside the register block pass.
 
 ## Targets and results
 
@@ -96,23 +87,23 @@ estimates.
 |---|---|---|---|---|
 | Throughput, sustained workload | 4 events a cycle | 4.0000 lane words, 3.9378 events a cycle | 4.0000 lane words, 3.9377 events a cycle | bench `test=workload` (`make bench`, `make revb-bench`) |
 | Event latency, no contention | at most 14 cycles | 12 cycles | unchanged (Rev B moves only drains) | `make check-latency` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +22.7 ps, front end +20.1 ps, top +16.3 ps (TT +126.9, FF +170.6 ps); flat -128.2 ps | slice +1.2 ps (after 50 pin swaps; trial t4 -0.7 ps), top +16.3 ps | `slice_route_r11`, `frontend_route_r15`, `top_route_r18`, `chip_flat_r18`; Rev B whole runs (Rev B build record) |
-| Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat: 498 pins over at SS (worst 1,196.8 ps) and 185 at FF, 0 capacitance misses | flat run not made on Rev B | `make flat-timing` on r18 (`chip_flat_r18`) |
-| Hold at FF and SS | no violation | slice +14.4 ps, front end +12.4 ps, top +7.5 ps at FF; flat +7.5 ps at FF | slice +14.4 ps, top +7.5 ps at FF | as above |
-| Clock slew (60 ps) and port skew (47 ps) | met | slice 27.9 and 12.5 ps, front end 32.1 and 44.3 ps, top 54.9 and 18.2 ps; top flops spread 36.6 ps at SS and 45.7 ps at FF against the project's 47 ps | slice and top pass (sign-off `clocks`) | as above, `make clock-tree` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.7 ps, front end +26.5 ps, top +28.3 ps (TT +157.2, FF +204.5 ps); flat -2.4 ps on 1 endpoint | slice +13.9 ps, top +28.3 ps | `slice_route_r12`, `frontend_route_r16`, `top_route_r27`, `chip_flat_r27`; Rev B whole runs (`revb_slice_b3`, `revb_top_b5`) |
+| Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat: 0 pins over at SS and FF (worst slack +8.7 ps at SS), 0 capacitance misses (r18: 498 and 185 pins over) | each changed level's own run passes; flat run not made on Rev B | `make flat-timing` on r27 (`chip_flat_r27`) |
+| Hold at FF and SS | no violation | slice +15.0 ps, front end +15.0 ps, top +12.9 ps at FF; flat +12.9 ps at FF | slice +15.3 ps, top +12.9 ps at FF | as above |
+| Clock slew (60 ps) and port skew (47 ps) | met | slice 22.9 and 16.4 ps, front end 36.6 and 45.9 ps, top 41.6 and 19.4 ps; top flops spread 41.9 ps at SS and 46.1 ps at FF against the project's 47 ps | slice and top pass (sign-off `clocks`) | as above, `make clock-tree` |
 | SLVT share | at most 32% of cells | 0% at every level | 0% (no cell changes) | `make check-slvt` |
-| Utilization of the free core area | slice 54%, front end 47% | placed 55.0% and 49.5%; finished 62.0% and 59.7% | unchanged | `slice_route_r11`, `frontend_route_r15` |
+| Utilization of the free core area | slice 54%, front end 47% | not measured on r12 and r16 (r11 and r15: placed 55.0% and 49.5%, finished 62.0% and 59.7%); sign-off reads 69.9% and 75.9% of the core finished | unchanged | `slice_route_r11`, `frontend_route_r15`; `slice_route_r12`, `frontend_route_r16` |
 | Partition channels | at most 12 um | 8 um east of the front end, 11.6 um gaps | unchanged | `make check-floorplan` |
 | Outline (locked goal) | slice 8,000, front end 7,500, top 63,000 um2 | 7,991, 7,383.8 and 62,096 um2 | unchanged (frozen) | sign-off `goals` |
 | Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | no router marker and no open net at any level | no router marker at either level | sign-off `routing` |
-| Static IR drop | 0.75% per partition, 2.25% top (3% shared) | slice 0.70%, front end 0.38%, top 1.44% | slice and top pass | sign-off `ir` |
+| Static IR drop | 0.75% per partition, 2.25% top (3% shared) | slice 0.70%, front end 0.40%, top 1.44% | slice and top pass | sign-off `ir` |
 | DRC and LVS | the kit's deck | pass at every level | slice and top pass | sign-off `drc`, `lvs` |
-| Metal-only change | XOR empty below M1 | | slice and top: no difference under M1 (4,477,392 and 86,642,456 shapes) | `make revb-xor` |
-| Spare cells | about 2%, a full set within 25 um | slice 2.15% (14.6 um), front end 2.22% (17.4 um), top 3.15% (22.5 um; share fails) | slice: 39 spares used in 11 sets, 2.04% left, reach 21.0 um (passes); top: 16 used in 3 sets, 3.09% left, 31.8 um beside `u_regs` (fails) | `make check-spares` |
-| Scan | every flop on a chain, each domain its own | 7 chains; slice 2,931, front end 2,758, top 2,222 and 83 flops | unchanged | `make check-scan`, `make check-spares` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 93.3% and 90%; front end 86.7% and 100%; top 93.3% and 65% (13 of 20) | slice 83.3% (25 of 30, bar 26) and 80%; top 90% and 70% (14 of 20) | sign-off `mutants` |
-| Cells, first synthesis | slice 19,000, front end 18,000, top 10,000 (estimates) | slice 24,862 (26,783 with all 16 queue entries in use), front end 14,492, top 8,783 (12,173 with the ring buffer and its scan) | unchanged | `slice_synth_d16`, `frontend_synth_r1`, `top_route_r18` |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, front end PASS, top OPEN (control mutants) | not signed off: slice fails mutants, top fails levels | sign-off whole runs |
+| Metal-only change | XOR empty below M1 | | slice and top: no difference under M1 (4,526,957 and 87,485,011 shapes) | `make revb-xor` |
+| Spare cells | about 2%, a full set within 25 um | slice 2.18% (14.2 um), front end 2.20% (16.4 um), top 2.69% and 82.4 um (both fail) | slice: 39 spares used, 2.08% left, reach 21.2 um (passes); top: 16 used, 2.64% left, 82.4 um at a repair buffer (fails) | `make check-spares` |
+| Scan | every flop on a chain, each domain its own | 7 chains; slice 2,937, front end 2,758, top 2,216 and 83 flops | unchanged | `make check-scan`, `make check-spares` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 86.7% and 90%; front end 86.7% and 100%; top 93.3% and 65% (13 of 20) | slice 83.3% (25 of 30, bar 26) and 80%; top 90% and 70% (14 of 20) | sign-off `mutants` |
+| Cells, first synthesis | slice 19,000, front end 18,000, top 10,000 (estimates) | slice 24,862 at the first synthesis, 28,248 in r12 (all 16 queue entries in use; partition load record), front end 14,492 (13,512 in r16), top 8,783 (12,173 with the ring buffer and its scan) | unchanged | `slice_synth_d16`, `frontend_synth_r1`, `slice_route_r12`, `frontend_route_r16`, `top_route_r27` |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, front end PASS, top OPEN (control mutants) | not signed off: slice fails mutants, top OPEN on levels only (29 pass) | sign-off whole runs |
 
 The cell counts are the specification's estimates, not bars. The slice is
 over its estimate at the smallest merge-queue depth that the specification
@@ -151,8 +142,9 @@ below M1 (`make revb-xor`, with a planted moved spare in `make
 revb-xor-bad`). The first trial on the slice (`revb_slice_t1`) missed setup
 by 207.7 ps with the decision made in the middle of the slice. The registered
 decision (review rows RB-1 and RB-4) brought a trial to -0.7 ps
-(`revb_slice_t4`), and the ECO's pin swaps to +1.2 ps in the build that the
-whole run judged. The top's late-event bit needed its read-data gates beside
+(`revb_slice_t4`), and the ECO's pin swaps to +1.2 ps on r11; on r27's
+slice (`slice_route_r12`) the same ECO reads +13.9 ps in its whole run
+(`revb_slice_b3`). The top's late-event bit needed its read-data gates beside
 `read_data[2]` and two spare buffers on the wires to them (Rev B build
 record).
 
