@@ -59,3 +59,6 @@ After the release
   The design has changed since the release (RTL of the slice's queue assertion, constraints
   and flow), so the release's figures stand for ``e50446d`` only; no new release is recorded,
   because the top is not signed off.
+* CI (``.ci/run`` in a fresh clone with an empty HOME) on ``c21abd8``, the state of r27: CI
+  passed in 349 s. ``make handoff`` and ``make handoff-revb`` were built from r27's finished
+  databases.

@@ -496,5 +496,10 @@ gives the band 300 ps, and the slice takes 229 ps from its pin to the register t
 hold buffers and a BUFx2 input buffer. The top's own timing on the views reads the same path at
 +41.6 ps (an OpenSTA session on the finished database with the flow's extraction, not
 committed), so the slice's view is 44 ps optimistic at that pin against flat timing, which is
-why neither closing repair saw it, also with the second pass's 15 ps margin. Flat timing
+why neither closing repair saw it, also with the second pass's 15 ps margin. In the flat
+report the slice takes 229.4 ps from its pin to the register's D (late, with the SDC's 5% cell
+and net derate) and its clock 192.7 ps from its clock pin to the register (early, 5% less),
+which with the register's 26.0 ps of setup makes 62.3 ps of setup at the pin, where the view's
+arc reads 21.4 ps. About 21 ps of the 41 ps are the derates on those two internal paths; how the
+view was written to leave them out, and where the rest comes from, was not traced. Flat timing
 (``make flat-timing``) stays the only check that reads it.

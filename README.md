@@ -25,7 +25,9 @@ every output, and the top with repeaters on the long nets at the
 partitions, the kit's slew limit on the views' pins, a repair on the final
 global route, clock leaves split where they reach too far, and a second
 closing repair. The figures below come from those runs unless a row names
-another; the release record keeps Release 1.0's.
+another; the release record keeps Release 1.0's. CI passed in 349 s on
+commit `c21abd8`, which holds this state; `make handoff` and `make
+handoff-revb` were built from its finished databases.
 
 - Rev A: both partitions are signed off (`signoff run` whole with
   `--record`: SIGNOFF PASS, slice `slice_route_r12`, front end
