@@ -216,7 +216,8 @@ What failed or was not checked
 ------------------------------
 
 * The top's control-logic mutants stay below their bar (13 of 20 against 14).
-* The queue assertion cannot fail as written (above); its correction waits for the slice's next rebuild.
+* The queue assertion could not fail as first written (above); its correction went in with
+  the slice's rebuild for r27 (RTL freeze record, "Queue assertion count").
 * ``test=fill`` is not a sign-off run, and sign-off's ``test=fence`` does not check that entry
   15 was reached. The gaps of both follow the latency from a marker to the drain read, so a
   change of that latency can move the read out of the burst. ``test=fill`` would then fail on

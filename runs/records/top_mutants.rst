@@ -160,5 +160,5 @@ What failed or was not checked
 * Gate-level runs and coverage were not run.
 * Three of the survivors (95, 102, 111) sit in coalescing logic of queue entries 12 to 15 that
   no input can meet, so that logic can never act. Limiting each input's compare to the entries
-  that it can meet would remove it, which is a change of the slice's RTL and waits for the
-  slice's next rebuild.
+  that it can meet would remove it, which is a change of the slice's RTL. The slice's rebuild
+  for r27 changed only its constraints and the queue assertion, so that logic is still there.
