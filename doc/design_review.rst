@@ -280,14 +280,13 @@ a check has run, and what it gave, is kept in the run records and not here.
        ``repair_design -max_wire_length 80`` (r19) stopped at global
        routing, where a repair buffer stood too far from any row.
      - serious
-     - Open (pending ``flat_timing``), mostly fixed in r27: the partitions
-       budget 20 fF on every output, the top's SDC puts the kit's slew limit
-       on the views' pins, nets over 80 um get repeaters from the floorplan,
-       and slew is repaired again on the final global route and by a second
-       closing repair (top route record, r27). Flat timing then reads no pin
-       over the slew or capacitance limit and setup 2.4 ps short on one
-       increment path, which the slice's view reads 44 ps better than flat
-       timing.
+     - Fixed in r27 and r28: the partitions budget 20 fF on every output,
+       the top's SDC puts the kit's slew limit on the views' pins, nets over
+       80 um get repeaters from the floorplan, slew is repaired again on the
+       final global route and by a second closing repair, which times the
+       paths into the partitions with 45 ps more setup uncertainty (top route
+       record, r27 and r28). Flat timing of r28 passes: setup +14.0 ps, no
+       pin over the slew or capacitance limit.
      - ``make flat-timing`` with its slew and capacitance limits, and the
        planted 20 ps limit in ``make flat-timing-bad``; top runs r20 to r27
    * - R4-3
@@ -310,11 +309,16 @@ a check has run, and what it gave, is kept in the run records and not here.
      - Found by reading the flat miss of r27. The slice's timing view reads
        the path into ``u_slice2/inc_entry[88]`` 44 ps better than flat
        timing does (+41.6 against -2.4 ps), so the top's repairs, which time
-       on the views, cannot see the last flat miss. The cause inside the
-       view was not traced.
+       on the views, cannot see the last flat miss. About 21 ps of it are the
+       derates on the slice's internal data and clock paths; the rest was
+       not traced.
      - minor
-     - Open (pending ``flat_timing``).
-     - ``make flat-timing``
+     - Worked round in r28: the top's second closing repair adds 45 ps of
+       setup uncertainty on every path captured at a partition's clock pin
+       (``constraints/vdi_top_repair.sdc``). The views themselves are
+       unchanged, so a chip team timing on them must keep that margin
+       (integration notes).
+     - ``make flat-timing`` on r28
    * - RB-1
      - Found by the review of the Rev B plan. The Rev B arbiter joins the
        four banks' requests and queue heads into one decision and returns it

@@ -224,14 +224,18 @@ that the level's last whole sign-off run judged.
        outputs are still ``BUFx2_ASAP7_75t_R``), and check both in flat timing,
        as the project's own flat run does for the partitions inside the top,
        whose SDC puts the 320 ps on the views' pins. Flat timing read one
-       slice input path 44 ps slower than the slice's view does
+       slice input path 44 ps slower than the slice's view does, so keep at
+       least 45 ps more setup uncertainty on paths captured at a partition's
+       clock pin, as the top's closing repair does
    * - netlist
      - final Verilog netlist of each level (``6_final.v``)
    * - SPEF
      - the flow's extraction of each level's finished layout
    * - SDC
      - the flow's SDC after the closing repair, and the ``func`` and
-       ``shift`` constraints as written
+       ``shift`` constraints as written. The top's SDC after the closing
+       repair carries the repair's 73 ps of setup uncertainty on the
+       partitions' clock pins (``constraints/vdi_top_repair.sdc``)
 
 Paths that touch an SRAM or a register file are timed on the kit's typical
 view with a 10% derate, at every corner. Those figures, and the power of the

@@ -847,10 +847,13 @@ design as built since r27 (top route record, "r27") answers it at both levels:
   so the top's repairs and its own timing judge the wires into and out of the partitions.
 * Slew and capacitance are repaired again on the final global route, and the top's closing
   repair runs twice, because a net that a repair routes again can come out round a slice.
+* The second closing repair times every path captured at a partition's clock pin with 45 ps
+  more setup uncertainty (73 ps), because the slice's view read an increment path into it 44 ps
+  better than flat timing did (r27: +41.6 against -2.4 ps).
 
-With that, flat timing of r27 reads no pin over the kit's slew or capacitance limit at SS or FF
-and setup 2.4 ps short on one increment path into an east slice, which the slice's view reads
-44 ps better than flat timing does; the flat run stays the check of those paths.
+With that, flat timing of r28 passes at SS and FF in both modes: setup +14.0 ps, hold
++12.9 ps, and no pin over the kit's slew or capacitance limit. The flat run stays the check of
+the paths between the levels.
 
 The rule that verification needs is this: after placement no signal net may have pins west of
 the front end and pins east of it that both lie within its height. The clock tree must follow

@@ -101,15 +101,18 @@ check-floorplan-bad:
 # and extraction, and then the stage is finished as before. The second round also keeps a
 # larger setup margin, because flat timing read r27's increment paths into the slices up to
 # 6 ps worse than the top's timing on the views (the slices' input buffers see the real slew).
+# It reads constraints/vdi_top_repair.sdc, which adds 45 ps of setup uncertainty on the paths
+# into the partitions, because the last flat miss of r27 read 44 ps better on the slice's view.
 ECO_SECOND_SETUP_MARGIN := 15
-eco_inputs_vdi_top += mk/top.mk
+ECO_SECOND_SDC := constraints/vdi_top_repair.sdc
+eco_inputs_vdi_top += mk/top.mk $(ECO_SECOND_SDC)
 top_eco_second = $(call final_results,vdi_top)2
 $(eval command_eco_once = $(value command_eco))
 command_eco = $(if $(filter vdi_top,$(1)),$(command_eco_once) && $(command_eco_second),$(command_eco_once))
 command_eco_second = rm -rf $(top_eco_second) && mkdir -p $(top_eco_second) && \
   cp $(call final_results,vdi_top)/6_1_fill.sdc $(call final_results,vdi_top)/6_final.sdc && \
   $(call orfs,vdi_top) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco_second \
-  ECO_RESULTS_DIR=$(top_eco_second) ECO_SETUP_MARGIN=$(ECO_SECOND_SETUP_MARGIN) \
+  ECO_RESULTS_DIR=$(top_eco_second) ECO_SETUP_MARGIN=$(ECO_SECOND_SETUP_MARGIN) FLOW_SDC=$(ECO_SECOND_SDC) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
   rm -rf $(call final_results,vdi_top) && mv $(top_eco_second) $(call final_results,vdi_top) && \
   $(call orfs,vdi_top) FLOW_VARIANT=eco do-6_report do-gds

@@ -122,3 +122,6 @@ top_route_r27,vdi_top,whole sign-off run after the second closing repair (SIGNOF
 chip_flat_r27,chip,flat timing on r27 (func SS setup -2.4 ps on 1 endpoint; 0 slew and 0 capacitance pins at SS and FF; FF setup +224.8 and hold +12.9; shift passes),-2.4,-2.4,27.9,not run,not run,not recorded,123215 all levels,2026-12-26
 revb_slice_b3,vdi_slice,Rev B ECO on slice_route_r12 (whole run with --record: SIGNOFF OPEN on mutants 25 of 30; XOR empty with 4526957 shapes),13.9,0.0,15.3,0,0,4310.0,27863 synthesized,2026-12-26
 revb_top_b5,vdi_top,Rev B ECO on top_route_r27 (whole run with --record: SIGNOFF OPEN on levels; 29 pass; XOR empty with 87485011 shapes),28.3,0.0,12.9,0,0,2718.9,12261 synthesized,2026-12-26
+top_route_r28,vdi_top,whole sign-off run after the second closing repair timed with 45 ps more setup uncertainty on paths into the partitions (SIGNOFF OPEN: 28 pass; control mutants 13 of 20),28.2,0.0,12.9,0,0,2719.0,19236 placed,2026-12-26
+chip_flat_r28,chip,flat timing on r28 (FLAT-TIMING PASS: func SS setup +14.0 and hold +27.9; FF setup +224.9 and hold +12.9; shift passes; 0 slew and 0 capacitance pins),14.0,0.0,12.9,not run,not run,not recorded,123215 all levels,2026-12-26
+revb_top_b6,vdi_top,Rev B ECO on top_route_r28 (whole run with --record: SIGNOFF OPEN on levels; 29 pass; XOR empty with 87484853 shapes),28.2,0.0,13.0,0,0,2719.0,12261 synthesized,2026-12-26

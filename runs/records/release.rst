@@ -62,3 +62,7 @@ After the release
 * CI (``.ci/run`` in a fresh clone with an empty HOME) on ``c21abd8``, the state of r27: CI
   passed in 349 s. ``make handoff`` and ``make handoff-revb`` were built from r27's finished
   databases.
+* r28 ran the top's second closing repair again with 45 ps more setup uncertainty on the paths
+  into the partitions (``constraints/vdi_top_repair.sdc``): flat timing passes
+  (``chip_flat_r28``), the top's whole run stays OPEN on its control mutants only, and Rev B's
+  top was built again on it (Rev B build record).

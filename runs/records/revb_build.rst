@@ -119,3 +119,9 @@ Spares (``make check-spares``)      2.08% left, reach        2.64% left, reach
 The slice's five surviving mutants are the same five as on r11 (12, 20, 21, 25, 31). The top's
 spare reach fails at the same repair buffer as Rev A's top (``wire6299`` in the gap between the
 south slices), not beside ``u_regs``. Flat timing was not run on Rev B.
+
+Rev B's top was built again on r28 (the top's second closing repair with the repair
+constraints, top route record "r28"; ``revb_top_b6``): whole run SIGNOFF OPEN on levels alone,
+29 checks pass, setup +28.2 ps, hold +13.0 ps, mutants 27 of 30 and 14 of 20, frozen 0 changes;
+XOR under M1 empty (87,484,853 shapes); spares 2.64% left and 82.4 um at ``wire6299`` (fails,
+as Rev A's top).

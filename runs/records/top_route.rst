@@ -503,3 +503,25 @@ which with the register's 26.0 ps of setup makes 62.3 ps of setup at the pin, wh
 arc reads 21.4 ps. About 21 ps of the 41 ps are the derates on those two internal paths; how the
 view was written to leave them out, and where the rest comes from, was not traced. Flat timing
 (``make flat-timing``) stays the only check that reads it.
+
+r28: the second closing repair times the paths into the partitions with the views' gap
+------------------------------------------------------------------------------------
+
+r27's flat miss showed that the slice's view reads a path into it 44 ps better than flat
+timing. The second closing repair of r28 (``mk/top.mk``) reads ``constraints/vdi_top_repair.sdc``,
+which sources the functional constraints and sets 73 ps of setup uncertainty (the SDC's 28 ps
+and 45 ps for the gap) on every path captured at a partition's clock pin. Sign-off and flat
+timing read the functional constraints as before. Everything up to r27's first closing repair
+was kept by make (inputs unchanged) and the first pass gave r27's result again.
+
+With those constraints the second pass read the routed block at -4.1 ps, found one endpoint
+below its 15 ps margin, changed 72 cells and routed 785 nets again (r27: 71 and 759). Flat
+timing on r28 (``chip_flat_r28``): func SS setup +14.0 ps and hold +27.9 ps, FF setup +224.9 ps
+and hold +12.9 ps, shift passes at both corners, no pin over the kit's slew or capacitance
+limits: ``FLAT-TIMING PASS``.
+
+The whole run of r28 (``top_route_r28``, with ``--record``) ends SIGNOFF OPEN as r27's, on the
+control mutants alone (13 of 20): setup +28.2 ps at SS, hold +12.9 ps at FF, clock slew
+41.5 ps at TT, port skew 20.4 ps, IR drop 1.44% (VSS), DRC, LVS, routing and levels pass.
+``make clock-tree LEVEL=vdi_top``: flops' spread 43.0 ps at SS and 46.1 ps at FF (bar 47).
+``make check-spares``: unchanged from r27 (2.69%, 82.4 um at ``wire6299``).

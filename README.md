@@ -13,7 +13,7 @@ each), 123,215 placed cells in all.
 
 ![Finished top level](doc/images/vdi_top_route.png)
 
-The picture is the finished top of `top_route_r27`: the front end at the
+The picture is the finished top of `top_route_r28`: the front end at the
 west, the keep-out over the sensor's supply TSVs at the west end of the
 middle band with its two empty lanes, and the slices north and south of the
 band.
@@ -25,33 +25,35 @@ every output, and the top with repeaters on the long nets at the
 partitions, the kit's slew limit on the views' pins, a repair on the final
 global route, clock leaves split where they reach too far, and a second
 closing repair. The figures below come from those runs unless a row names
-another; the release record keeps Release 1.0's. CI passed in 349 s on
-commit `c21abd8`, which holds this state; `make handoff` and `make
-handoff-revb` were built from its finished databases.
+another; the release record keeps Release 1.0's. r28 then ran only the
+top's second closing repair again, timing the paths into the partitions
+with 45 ps more setup uncertainty, since a slice's view read one of them
+44 ps better than flat timing; the top's figures and flat timing below are
+r28's.
 
 - Rev A: both partitions are signed off (`signoff run` whole with
   `--record`: SIGNOFF PASS, slice `slice_route_r12`, front end
-  `frontend_route_r16`). The top (`top_route_r27`) ends SIGNOFF OPEN: 28
+  `frontend_route_r16`). The top (`top_route_r28`) ends SIGNOFF OPEN: 28
   checks pass, among them setup, hold, electrical, clocks, port skew, IR
   drop, DRC, LVS, routing and levels, and the control mutants are caught 13
   of 20 against a bar of 14. None of the seven survivors can be shown at the
-  ports by a legal input (top mutants record). Its whole run wrote r27's
+  ports by a legal input (top mutants record). Its whole run wrote r28's
   figures to `runs/signoff.csv` with `--record`; that run is not a
   sign-off.
 - Rev B: the bench, the Rev B bench and the model pass on Rev B's RTL. Both
   changed levels are built by the metal-only ECO on Rev A's finished
-  databases of r27, keep every cell in place and give an empty XOR below
+  databases (the top's of r28), keep every cell in place and give an empty XOR below
   M1. Rev B's slice passes every check of its whole run but the mutants
   over all modules (25 of 30 against 26, five survivors in queue entries
   that no input meets): setup +13.9 ps, hold +15.3 ps, frozen, equivalence,
   DRC and LVS. Rev B's top passes 29 checks of its own, mutants included
-  (setup +28.3 ps, hold +12.9 ps), and is open only on its levels check,
+  (setup +28.2 ps, hold +13.0 ps), and is open only on its levels check,
   which follows the slice. Rev B is not signed off.
-- The project's own scripts: clock tree, scan, four-state reset, latency,
-  SLVT, floorplan and the XOR pass; flat timing reads no pin over the
-  kit's slew or capacitance limits and misses setup by 2.4 ps on one
-  front-end-to-slice path; the top's spare check fails (2.69% against
-  2.5%, and a repair buffer 82.4 um from the nearest set).
+- The project's own scripts: flat timing (setup +14.0 ps at SS, hold
+  +12.9 ps at FF, no pin over the kit's slew or capacitance limits), clock
+  tree, scan, four-state reset, latency, SLVT, floorplan and the XOR pass;
+  the top's spare check fails (2.69% against 2.5%, and a repair buffer
+  82.4 um from the nearest set).
 
 Every open item stands in `signoff/pending` with its figure, cause and
 attempts. The RTL was frozen at commit `7863861` and changed after it for
@@ -64,11 +66,6 @@ four findings, each with its reason (`runs/records/rtl_freeze.rst`).
   compare whose two slots are the same slot, one in a reset of a strobe that
   no one reads during the reset, and two change only timing that the
   interface leaves free.
-- Flat timing: at SS, setup -2.4 ps on one path from the front end through
-  the south lane into an east slice, which the slice's view reads 44 ps
-  better than flat timing, so the top's repairs do not see it. No pin of
-  the whole chip is over the kit's slew or capacitance limit (r18: 498
-  pins, -128.2 ps on 15 endpoints). Top route record, "r27".
 - Top spare cells: 2.69% of the cell area against 1.8% to 2.5%, and a
   repair buffer of global routing in the gap between the south slices
   stands 82.4 um from the nearest full set (bar 25 um). The sets are
@@ -89,10 +86,10 @@ estimates.
 |---|---|---|---|---|
 | Throughput, sustained workload | 4 events a cycle | 4.0000 lane words, 3.9378 events a cycle | 4.0000 lane words, 3.9377 events a cycle | bench `test=workload` (`make bench`, `make revb-bench`) |
 | Event latency, no contention | at most 14 cycles | 12 cycles | unchanged (Rev B moves only drains) | `make check-latency` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.7 ps, front end +26.5 ps, top +28.3 ps (TT +157.2, FF +204.5 ps); flat -2.4 ps on 1 endpoint | slice +13.9 ps, top +28.3 ps | `slice_route_r12`, `frontend_route_r16`, `top_route_r27`, `chip_flat_r27`; Rev B whole runs (`revb_slice_b3`, `revb_top_b5`) |
-| Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat: 0 pins over at SS and FF (worst slack +8.7 ps at SS), 0 capacitance misses (r18: 498 and 185 pins over) | each changed level's own run passes; flat run not made on Rev B | `make flat-timing` on r27 (`chip_flat_r27`) |
-| Hold at FF and SS | no violation | slice +15.0 ps, front end +15.0 ps, top +12.9 ps at FF; flat +12.9 ps at FF | slice +15.3 ps, top +12.9 ps at FF | as above |
-| Clock slew (60 ps) and port skew (47 ps) | met | slice 22.9 and 16.4 ps, front end 36.6 and 45.9 ps, top 41.6 and 19.4 ps; top flops spread 41.9 ps at SS and 46.1 ps at FF against the project's 47 ps | slice and top pass (sign-off `clocks`) | as above, `make clock-tree` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.7 ps, front end +26.5 ps, top +28.2 ps (TT +157.2, FF +204.5 ps in r27); flat +14.0 ps | slice +13.9 ps, top +28.2 ps | `slice_route_r12`, `frontend_route_r16`, `top_route_r28`, `chip_flat_r28`; Rev B whole runs (`revb_slice_b3`, `revb_top_b6`) |
+| Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat: 0 pins over at SS and FF (worst slack +8.7 ps at SS), 0 capacitance misses (r18: 498 and 185 pins over) | each changed level's own run passes; flat run not made on Rev B | `make flat-timing` on r28 (`chip_flat_r28`) |
+| Hold at FF and SS | no violation | slice +15.0 ps, front end +15.0 ps, top +12.9 ps at FF; flat +12.9 ps at FF | slice +15.3 ps, top +13.0 ps at FF | as above |
+| Clock slew (60 ps) and port skew (47 ps) | met | slice 22.9 and 16.4 ps, front end 36.6 and 45.9 ps, top 41.5 and 20.4 ps; top flops spread 43.0 ps at SS and 46.1 ps at FF against the project's 47 ps | slice and top pass (sign-off `clocks`) | as above, `make clock-tree` |
 | SLVT share | at most 32% of cells | 0% at every level | 0% (no cell changes) | `make check-slvt` |
 | Utilization of the free core area | slice 54%, front end 47% | not measured on r12 and r16 (r11 and r15: placed 55.0% and 49.5%, finished 62.0% and 59.7%); sign-off reads 69.9% and 75.9% of the core finished | unchanged | `slice_route_r11`, `frontend_route_r15`; `slice_route_r12`, `frontend_route_r16` |
 | Partition channels | at most 12 um | 8 um east of the front end, 11.6 um gaps | unchanged | `make check-floorplan` |
@@ -100,7 +97,7 @@ estimates.
 | Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | no router marker and no open net at any level | no router marker at either level | sign-off `routing` |
 | Static IR drop | 0.75% per partition, 2.25% top (3% shared) | slice 0.70%, front end 0.40%, top 1.44% | slice and top pass | sign-off `ir` |
 | DRC and LVS | the kit's deck | pass at every level | slice and top pass | sign-off `drc`, `lvs` |
-| Metal-only change | XOR empty below M1 | | slice and top: no difference under M1 (4,526,957 and 87,485,011 shapes) | `make revb-xor` |
+| Metal-only change | XOR empty below M1 | | slice and top: no difference under M1 (4,526,957 and 87,484,853 shapes) | `make revb-xor` |
 | Spare cells | about 2%, a full set within 25 um | slice 2.18% (14.2 um), front end 2.20% (16.4 um), top 2.69% and 82.4 um (both fail) | slice: 39 spares used, 2.08% left, reach 21.2 um (passes); top: 16 used, 2.64% left, 82.4 um at a repair buffer (fails) | `make check-spares` |
 | Scan | every flop on a chain, each domain its own | 7 chains; slice 2,937, front end 2,758, top 2,216 and 83 flops | unchanged | `make check-scan`, `make check-spares` |
 | Mutants | 85% of 30, 70% of 20 in control | slice 86.7% and 90%; front end 86.7% and 100%; top 93.3% and 65% (13 of 20) | slice 83.3% (25 of 30, bar 26) and 80%; top 90% and 70% (14 of 20) | sign-off `mutants` |
