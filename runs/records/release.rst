@@ -66,3 +66,6 @@ After the release
   into the partitions (``constraints/vdi_top_repair.sdc``): flat timing passes
   (``chip_flat_r28``), the top's whole run stays OPEN on its control mutants only, and Rev B's
   top was built again on it (Rev B build record).
+* CI on ``388ecd7``, the state of r28: CI passed in 379 s. ``make handoff`` and ``make
+  handoff-revb`` were built from r28's finished databases (Rev B's from ``revb_slice_b3`` and
+  ``revb_top_b6``).

@@ -29,7 +29,8 @@ another; the release record keeps Release 1.0's. r28 then ran only the
 top's second closing repair again, timing the paths into the partitions
 with 45 ps more setup uncertainty, since a slice's view read one of them
 44 ps better than flat timing; the top's figures and flat timing below are
-r28's.
+r28's. CI passed in 379 s on commit `388ecd7`, which holds this state, and
+`make handoff` and `make handoff-revb` were built from its databases.
 
 - Rev A: both partitions are signed off (`signoff run` whole with
   `--record`: SIGNOFF PASS, slice `slice_route_r12`, front end
