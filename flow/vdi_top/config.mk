@@ -45,7 +45,8 @@ export PDN_TCL = flow/vdi_top/pdn.tcl
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = flow/vdi_top/scan_chains.tcl
 # Spare sets go in ahead of detailed placement, two of them beside the register block (u_regs).
-export PRE_DETAIL_PLACE_TCL = flow/common/spares.tcl
+# The top has its own copy of the stage (flow/vdi_top/spares.tcl says how it differs).
+export PRE_DETAIL_PLACE_TCL = flow/vdi_top/spares.tcl
 export POST_DETAIL_PLACE_TCL = flow/vdi_top/place_repair.tcl
 
 # SIDES OF THE FRONT END

@@ -98,3 +98,61 @@ proc detailed_placement {args} {
   stock_detailed_placement {*}$args
 }
 
+
+# DIE MARGINS BESIDE THE SLICES
+# The core ends 1.08 um inside the die, and the slices stand on the core's north and south edges,
+# so the margins outside the core beside them were free to the router. In top_route_r28 three
+# nets ran there on M2, up to 99 um under a south slice, and from there up the gap between the
+# two south slices (r27 and r28 counted 3 such detours): their repeaters stood in that gap, 43
+# to 82 um from the nearest spare set, and paths that the band serves in about half the wire
+# took the long way. The margins along the slices' outer edges, the one between the south
+# slices, and the east margin beside the slices get an obstruction on M1 to M6, so that the
+# router takes the band and the channels. The north margin between the north slices holds the
+# register port's pins and stays open, as do the west margin (the lanes' pins) and the east
+# margin beside the band (the result pins). Nets still cross the margins on M7, which runs
+# north and south only.
+proc margin_obstructions {} {
+  set die [$::block getDieArea]
+  set core [$::block getCoreArea]
+  set slices {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match u_slice* [$inst getName]]} {
+      lappend slices [$inst getBBox]
+    }
+  }
+  if {[llength $slices] != 4} {
+    utl::error FLW 991 "[llength $slices] slices found for the margin obstructions, 4 expected"
+  }
+  set boxes {}
+  set band_south [$die yMin]
+  set band_north [$die yMax]
+  set south_x0 [$die xMax]
+  set south_x1 [$die xMin]
+  foreach box $slices {
+    if {[$box yMin] <= [$core yMin]} {
+      set south_x0 [expr {min($south_x0, [$box xMin])}]
+      set south_x1 [expr {max($south_x1, [$box xMax])}]
+      set band_south [expr {max($band_south, [$box yMax])}]
+    } elseif {[$box yMax] >= [$core yMax]} {
+      lappend boxes [list [$box xMin] [$core yMax] [$box xMax] [$die yMax]]
+      set band_north [expr {min($band_north, [$box yMin])}]
+    } else {
+      utl::error FLW 992 "a slice stands on neither the core's north nor its south edge"
+    }
+  }
+  lappend boxes [list $south_x0 [$die yMin] $south_x1 [$core yMin]]
+  lappend boxes [list [$core xMax] [$die yMin] [$die xMax] $band_south]
+  lappend boxes [list [$core xMax] $band_north [$die xMax] [$die yMax]]
+  set count 0
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > 6} {
+      continue
+    }
+    foreach box $boxes {
+      odb::dbObstruction_create $::block $layer {*}$box
+      incr count
+    }
+  }
+  utl::info FLW 993 "$count obstructions on M1 to M6 in the die margins beside the slices."
+}
+margin_obstructions
