@@ -1,6 +1,12 @@
 # ROUTING MARGINS
 # The same setup margin for the repair at global routing as at the partitions.
 source flow/common/route_margin.tcl
+# With the die margins beside the slices closed (below), the nets that ran there take the lanes
+# beside the keep-out, and the first try of r29 stopped with GRT-0116: an overflow of one track
+# in seven gcells at the lanes' west end (x 66 um, y 88 and 139 to 148 um) and at the corner of
+# the west channel and the band, with the router's hint to lower the adjustment to 20%. The
+# top's layers keep 20% of their tracks in hand instead of 25%; its routing uses 18% of them.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
 
 # REPAIR BUFFERS ON THE PARTITIONS
 # The repair at global routing buffers along each net's Steiner tree, which crosses the
