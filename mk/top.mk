@@ -115,4 +115,25 @@ command_eco_second = rm -rf $(top_eco_second) && mkdir -p $(top_eco_second) && \
   ECO_RESULTS_DIR=$(top_eco_second) ECO_SETUP_MARGIN=$(ECO_SECOND_SETUP_MARGIN) FLOW_SDC=$(ECO_SECOND_SDC) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
   rm -rf $(call final_results,vdi_top) && mv $(top_eco_second) $(call final_results,vdi_top) && \
+  $(call orfs,vdi_top) FLOW_VARIANT=eco do-6_report && $(command_clock_trim) && \
   $(call orfs,vdi_top) FLOW_VARIANT=eco do-6_report do-gds
+
+# CLOCK TRIM AT THE FAST CORNER
+# The groups of the top's tree are aligned at the slow corner, and a zone on a long chain of
+# delay buffers then stands early at the fast corner (r29: the flops' spread read 53.7 ps at FF
+# against the 47 ps of make clock-tree). flow/vdi_top/clock_trim.tcl reads the finished
+# database and its extraction at FF alone and swaps delay buffers of the earliest flops' chains
+# from LVT to RVT (same footprint, no wire changes) until the spread is 3 ps inside the bar. The
+# database is then finished again. make clock-tree judges both corners.
+CLOCK_TRIM_BAR_PS := 47
+CLOCK_TRIM_MARGIN_PS := 3
+eco_inputs_vdi_top += flow/vdi_top/clock_trim.tcl
+command_clock_trim = $(MAKE) --no-print-directory flat-liberty && \
+  TRIM_DB=$(call final_results,vdi_top)/6_final.odb TRIM_SPEF=$(call final_results,vdi_top)/6_final.spef \
+  TRIM_SDC=constraints/vdi_top_func.sdc \
+  TRIM_LIBS='$(FLAT_LIBS_FF) $(SLICE_VIEWS)/vdi_slice_fast.lib $(FRONTEND_VIEWS)/vdi_frontend_fast.lib' \
+  TRIM_OUT=$(call final_results,vdi_top)/6_1_fill.odb TRIM_BAR_PS=$(CLOCK_TRIM_BAR_PS) \
+  TRIM_MARGIN_PS=$(CLOCK_TRIM_MARGIN_PS) TRIM_MAX_SWAPS=20 \
+  openroad -threads 2 -no_init -no_splash -exit flow/vdi_top/clock_trim.tcl \
+  > build/vdi_top/logs/asap7/vdi_top/eco/clock_trim.log 2>&1 && \
+  grep FLW-0985 build/vdi_top/logs/asap7/vdi_top/eco/clock_trim.log

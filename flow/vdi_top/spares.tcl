@@ -9,6 +9,10 @@
 #   covered by their logic.
 # - The planned reach keeps 2 um in hand instead of 3, because the channels' rows are now
 #   covered as such and only the binning of cell centres (0.7 um) and legalization remain.
+# - The two sets beside u_regs are reserved for Rev B's late-event bit and reach nothing in the
+#   cover: once Rev B uses them, the other sets must still reach the cells round u_regs. On
+#   r29's first placement, Rev B's spare check read 33.6 um at u_drain/_2364_ beside u_regs,
+#   with both sets there and the set nearest read_data[2] used.
 # Everything else is the shared stage's, line for line.
 # SETTINGS
 # SPARE_REACH (um) is the Manhattan distance from any cell to the farthest member of its
@@ -328,7 +332,7 @@ foreach anchor $anchors {
 # only fall as sets are added, so a stored gain bounds the true one and the search stops at the
 # first stored gain that cannot beat the best found. A set whose every bin another set also
 # reaches is dropped again afterwards, the latest first.
-proc cover_spots {layout points spots bin planned} {
+proc cover_spots {layout points spots bin planned {reserved 0}} {
   set cover [expr {$planned - $bin / 2}]
   set open {}
   foreach point $points {
@@ -346,7 +350,7 @@ proc cover_spots {layout points spots bin planned} {
   }
 
   set fixed [llength $spots]
-  foreach spot $spots {
+  foreach spot [lrange $spots $reserved end] {
     foreach key [reached_by $spot $open $bin $cover] {
       dict unset open $key
     }
@@ -392,7 +396,7 @@ proc cover_spots {layout points spots bin planned} {
   set reached_lists {}
   set counts {}
   foreach spot $spots {
-    set reached [reached_by $spot $demand $bin $cover]
+    set reached [expr {[llength $reached_lists] < $reserved ? {} : [reached_by $spot $demand $bin $cover]}]
     lappend reached_lists $reached
     foreach key $reached {
       dict incr counts $key
@@ -415,7 +419,7 @@ proc cover_spots {layout points spots bin planned} {
 set planned [expr {int(($reach - $reach_margin) * $dbu)}]
 set spots {}
 foreach bin_um {2 3 4} {
-  set trial [cover_spots $layout $points $anchor_spots [expr {$bin_um * $dbu}] $planned]
+  set trial [cover_spots $layout $points $anchor_spots [expr {$bin_um * $dbu}] $planned [llength $anchor_spots]]
   if {$spots eq "" || [llength $trial] < [llength $spots]} {
     set spots $trial
   }
@@ -438,7 +442,7 @@ foreach key [dict keys $demand] {
   lassign $key i j
   set x [expr {$i * $bin + $bin / 2}]
   set y [expr {$j * $bin + $bin / 2}]
-  dict set nearest $key [tcl::mathfunc::min {*}[lmap spot $spots {box_reach $spot $x $y}]]
+  dict set nearest $key [tcl::mathfunc::min {*}[lmap spot [lrange $spots [llength $anchor_spots] end] {box_reach $spot $x $y}]]
 }
 while {[llength $spots] < $needed && [dict size $nearest] > 0} {
   set farthest [lindex [lsort -stride 2 -index 1 -integer -decreasing $nearest] 0]
@@ -461,7 +465,7 @@ if {[llength $spots] < $needed} {
 # REACH
 # The exact test on the 1 um points. A point missed here gets its own set.
 for {set tries 0} {1} {incr tries} {
-  lassign [worst_reach $points $spots] worst x y
+  lassign [worst_reach $points [lrange $spots [llength $anchor_spots] end]] worst x y
   if {$worst <= $planned} {
     break
   }
