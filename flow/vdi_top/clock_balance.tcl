@@ -335,6 +335,21 @@ foreach iterm $::partition_pins {
     dict set ::groups $name [dict create kind partition pin $iterm anchor $buffer feed [$buffer findITerm A] \
         tap $tap tap_ps $::tap_ps cells {} spec {} latency [view_latency [[$inst getMaster] getName]]]
 }
+# The tree builder's dummy loads (clkload*, whose outputs drive nothing) only add capacitance
+# and make no net a branch: in r29 one on a leaf of the band's west zone made that leaf a branch
+# here and hid it from the split below, and its spare flops 73 um down the channel read 66.2 ps
+# of clock slew at TT in the whole run.
+proc dummy_load {inst} {
+    if {![string match clkload* [$inst getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return 1
+}
 # FLOPS ON BRANCH NETS
 # The tree builder hangs a stray flop straight on a net that also drives buffers, a stage early.
 # Such a flop moves to the nearest net that drives flops only and has fewer than LEAF_MAX_FLOPS,
@@ -351,11 +366,11 @@ dict for {zone root} $::zone_roots {
     set branches {}
     set load [dict create]
     foreach net [tree_nets [output_net $root]] {
-        set kinds [lsort -unique [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal]
+        set kinds [lsort -unique [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]]
             ? ([string match BUF* [[[$iterm getInst] getMaster] getName]] ? "buffer" : "flop") : [continue]}}]]
         if {$kinds eq "flop"} {
             lappend leaves $net
-            dict set load $net [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? 1 : [continue]}}]]
+            dict set load $net [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && ![dummy_load [$iterm getInst]] ? 1 : [continue]}}]]
         } elseif {"flop" in $kinds && "buffer" in $kinds} {
             lappend branches $net
         }
@@ -409,7 +424,7 @@ estimate_parasitics -placement
 proc register_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+        if {![$iterm isInputSignal] || [dummy_load [$iterm getInst]]} {
             continue
         }
         set master [[$iterm getInst] getMaster]
