@@ -118,22 +118,32 @@ command_eco_second = rm -rf $(top_eco_second) && mkdir -p $(top_eco_second) && \
   $(call orfs,vdi_top) FLOW_VARIANT=eco do-6_report && $(command_clock_trim) && \
   $(call orfs,vdi_top) FLOW_VARIANT=eco do-6_report do-gds
 
-# CLOCK TRIM AT THE FAST CORNER
-# The groups of the top's tree are aligned at the slow corner, and a zone on a long chain of
-# delay buffers then stands early at the fast corner (r29: the flops' spread read 53.7 ps at FF
-# against the 47 ps of make clock-tree). flow/vdi_top/clock_trim.tcl reads the finished
-# database and its extraction at FF alone and swaps delay buffers of the earliest flops' chains
-# from LVT to RVT (same footprint, no wire changes) until the spread is 3 ps inside the bar. The
-# database is then finished again. make clock-tree judges both corners.
+# CLOCK TRIM AT BOTH CORNERS
+# The groups of the top's tree are aligned at the slow corner, and the small zones of spare flops
+# in the gaps hang on long chains of delay buffers that scale between the corners unlike the rest
+# of the tree (r29: the flops' spread read 53.7 ps at FF against the 47 ps of make clock-tree;
+# r30 before the trim: 53.8 ps at SS and 57.1 ps at FF). flow/vdi_top/clock_trim.tcl times the
+# finished database at SS and at FF, each in a session of its own, and swaps delay buffers over
+# at most 16 flops from LVT to RVT (same footprint, no wire changes) until both spreads are
+# 3 ps inside the bar or no swap helps. The database is then finished again, and make
+# clock-tree judges both corners.
 CLOCK_TRIM_BAR_PS := 47
 CLOCK_TRIM_MARGIN_PS := 3
+CLOCK_TRIM_MAX_FLOPS := 16
+CLOCK_TRIM_LOGS = build/vdi_top/logs/asap7/vdi_top/eco
 eco_inputs_vdi_top += flow/vdi_top/clock_trim.tcl
+clock_trim_libs_SS = $(FLAT_LIBS_SS) $(SLICE_VIEWS)/vdi_slice_slow.lib $(FRONTEND_VIEWS)/vdi_frontend_slow.lib
+clock_trim_libs_FF = $(FLAT_LIBS_FF) $(SLICE_VIEWS)/vdi_slice_fast.lib $(FRONTEND_VIEWS)/vdi_frontend_fast.lib
+clock_trim_openroad = openroad -threads 2 -no_init -no_splash -exit flow/vdi_top/clock_trim.tcl
+clock_trim_measure = TRIM_MODE=measure TRIM_CORNER=$(1) TRIM_DB=$(call final_results,vdi_top)/6_final.odb \
+  TRIM_SPEF=$(call final_results,vdi_top)/6_final.spef TRIM_SDC=constraints/vdi_top_func.sdc \
+  TRIM_LIBS='$(clock_trim_libs_$(1))' TRIM_TABLE=$(CLOCK_TRIM_LOGS)/clock_trim_$(1).tsv \
+  $(clock_trim_openroad) > $(CLOCK_TRIM_LOGS)/clock_trim_$(1).log 2>&1
 command_clock_trim = $(MAKE) --no-print-directory flat-liberty && \
-  TRIM_DB=$(call final_results,vdi_top)/6_final.odb TRIM_SPEF=$(call final_results,vdi_top)/6_final.spef \
-  TRIM_SDC=constraints/vdi_top_func.sdc \
-  TRIM_LIBS='$(FLAT_LIBS_FF) $(SLICE_VIEWS)/vdi_slice_fast.lib $(FRONTEND_VIEWS)/vdi_frontend_fast.lib' \
-  TRIM_OUT=$(call final_results,vdi_top)/6_1_fill.odb TRIM_BAR_PS=$(CLOCK_TRIM_BAR_PS) \
-  TRIM_MARGIN_PS=$(CLOCK_TRIM_MARGIN_PS) TRIM_MAX_SWAPS=20 \
-  openroad -threads 2 -no_init -no_splash -exit flow/vdi_top/clock_trim.tcl \
-  > build/vdi_top/logs/asap7/vdi_top/eco/clock_trim.log 2>&1 && \
-  grep FLW-0985 build/vdi_top/logs/asap7/vdi_top/eco/clock_trim.log
+  $(call clock_trim_measure,SS) && $(call clock_trim_measure,FF) && \
+  TRIM_MODE=apply TRIM_DB=$(call final_results,vdi_top)/6_final.odb \
+  TRIM_OUT=$(call final_results,vdi_top)/6_1_fill.odb TRIM_TABLE_SS=$(CLOCK_TRIM_LOGS)/clock_trim_SS.tsv \
+  TRIM_TABLE_FF=$(CLOCK_TRIM_LOGS)/clock_trim_FF.tsv TRIM_BAR_PS=$(CLOCK_TRIM_BAR_PS) \
+  TRIM_MARGIN_PS=$(CLOCK_TRIM_MARGIN_PS) TRIM_MAX_SWAPS=40 TRIM_MAX_FLOPS=$(CLOCK_TRIM_MAX_FLOPS) \
+  $(clock_trim_openroad) > $(CLOCK_TRIM_LOGS)/clock_trim.log 2>&1 && \
+  grep -h FLW-0985 $(CLOCK_TRIM_LOGS)/clock_trim_SS.log $(CLOCK_TRIM_LOGS)/clock_trim_FF.log $(CLOCK_TRIM_LOGS)/clock_trim.log

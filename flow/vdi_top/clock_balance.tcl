@@ -428,7 +428,13 @@ proc register_loads {net} {
             continue
         }
         set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+        # A clock gate that the tree builder hung here is moved to its own tap below (GATES), so
+        # it does not keep the leaf's registers from a split: in r30 one did so for a leaf of the
+        # west strip, whose registers 69 um from its driver read 63.5 ps of clock slew at TT.
+        if {[string match ICG* [$master getName]]} {
+            continue
+        }
+        if {[$master isBlock] || [string match BUF* [$master getName]]} {
             return {}
         }
         lappend loads $iterm
