@@ -1,3 +1,82 @@
+# SET FOR THE READ DATA
+# The set that Rev B takes beside read_data[2] is no full set afterwards, and the sets are placed
+# so that every cell has a full set within 25 um. On r30 the nearest set to the flop left a
+# repeater of the band 28.2 um from the nearest full set once it was used (make check-spares on
+# Rev B's top). Of the count sets nearest the flop, the nearest is taken whose use leaves every
+# logic cell within REVB_REACH_UM (the check's 25 um) of the farthest member
+# of a full set, as make check-spares measures it (spare gates, taps, end caps and fill left out,
+# spare cells in use counted as logic).
+proc revb_pool_keeping_reach {x y count what} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set limit [expr {(([info exists ::env(REVB_REACH_UM)] ? $::env(REVB_REACH_UM) : 25.0)) * $dbu}]
+    set used {}
+    foreach name $::taken {
+        regexp {^spare_(\d+)_} $name -> index
+        dict set used $index 1
+    }
+    set members {}
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match ENDCAP* [$master getType]]} {
+            continue
+        }
+        set name [$inst getName]
+        if {[regexp {^spare_(\d+)_} $name -> index]} {
+            dict lappend members $index [revb_center $inst]
+            if {[lsearch -exact $::taken $name] < 0} {
+                continue
+            }
+        }
+        lappend cells [revb_center $inst]
+    }
+    # With u = x + y and v = x - y, the distance to a set's farthest member is the largest of
+    # u - u_min, u_max - u, v - v_min and v_max - v over its members' centres.
+    set extents {}
+    set near {}
+    dict for {index points} $members {
+        set us [lmap point $points {expr {[lindex $point 0] + [lindex $point 1]}}]
+        set vs [lmap point $points {expr {[lindex $point 0] - [lindex $point 1]}}]
+        dict set extents $index [list [tcl::mathfunc::min {*}$us] [tcl::mathfunc::max {*}$us] \
+            [tcl::mathfunc::min {*}$vs] [tcl::mathfunc::max {*}$vs]]
+        if {![dict exists $used $index]} {
+            lassign [lindex $points 0] px py
+            lappend near [list $index [expr {abs($px - $x) + abs($py - $y)}]]
+        }
+    }
+    set candidates [lrange [lmap entry [lsort -integer -index 1 $near] {lindex $entry 0}] 0 [expr {$count - 1}]]
+    set distances [concat {*}$near]
+    foreach candidate $candidates {
+        set worst 0
+        foreach point $cells {
+            lassign $point px py
+            set u [expr {$px + $py}]
+            set v [expr {$px - $py}]
+            set nearest -1
+            dict for {index extent} $extents {
+                if {$index == $candidate || [dict exists $used $index]} {
+                    continue
+                }
+                lassign $extent u0 u1 v0 v1
+                set distance [expr {max($u - $u0, $u1 - $u, $v - $v0, $v1 - $v)}]
+                if {$nearest < 0 || $distance < $nearest} {
+                    set nearest $distance
+                }
+            }
+            set worst [expr {max($worst, $nearest)}]
+        }
+        utl::info FLW 989 [format "Rev B ECO: with spare set %d (%.1f um from the flop) used, the worst reach is %.1f um." \
+            $candidate [expr {double([dict get $distances $candidate]) / $dbu}] [expr {double($worst) / $dbu}]]
+        if {$worst <= $limit} {
+            set ::pool [list $candidate]
+            utl::info FLW 982 "Rev B ECO: spare sets $candidate serve $what."
+            return $::pool
+        }
+    }
+    revb_fail "none of the $count spare sets nearest $what leaves every cell within reach of a full set"
+}
+
 # SOURCES
 # The late-event bit reads the drop count that feeds LATE, the core reset and the pieces of
 # a local write that already stand as nets: the held access (fresh, cfg_write, cfg_wdata[2]),
@@ -71,7 +150,7 @@ set shown_east [revb_new_net revb_status_late_low_east]
 revb_spare [revb_take buf] [list A $decoded_low Y $decoded_east]
 revb_spare [revb_take buf] [list A $shown_low Y $shown_east]
 lassign [revb_center $read_flop] read_x read_y
-revb_pool_near $read_x $read_y 1 {u_regs/read_data[2]}
+revb_pool_keeping_reach $read_x $read_y 6 {u_regs/read_data[2]}
 revb_spare [revb_take inv] [list A $read_next Y $read_low]
 revb_spare [revb_take oai22] [list A1 $decoded_east A2 $shown_east B1 $read_low B2 $read_low Y $read_revised]
 revb_connect $read_flop D $read_revised
