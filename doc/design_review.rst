@@ -319,6 +319,65 @@ a check has run, and what it gave, is kept in the run records and not here.
        unchanged, so a chip team timing on them must keep that margin
        (integration notes).
      - ``make flat-timing`` on r28
+   * - R4-5
+     - Found by reading the top spare check's misses on r28. The last three
+       detoured nets of R4-3 ran along the die's margin outside the core,
+       under and over the slices (one 99 um under ``u_slice1`` on M2), and
+       up the gap between the south slices; their repeaters stood 43 to
+       82 um from the nearest spare set, and their paths took about twice
+       the wire that the band gives them.
+     - minor
+     - Fixed in r29: obstructions on M1 to M6 over the die margins beside
+       the slices before global routing (Specification, "Die margins");
+       r29 and r30 have no net in those margins.
+     - the top's spare check (reach) on r29 and r30; a probe of the routed
+       wires in the margins (top route record, r29)
+   * - R4-6
+     - Found by the top's spare check on r28 and by Rev B's spare check on
+       r29. The top's sets were planned over the logic placed at placement,
+       so a hold buffer added later in a hole of the north gap stood
+       26.6 um from a set; and the two sets beside ``u_regs`` counted in the
+       cover, so once Rev B used them and a third set, cells beside
+       ``u_regs`` stood 33.6 um from a full set.
+     - minor
+     - Fixed in r29 and r30 by the top's own spare stage: the narrow
+       channels' rows count as logic, and the sets reserved for Rev B reach
+       nothing in the cover. The share stays above its band at the top
+       (pending list).
+     - ``make check-spares`` on both revisions of the top
+   * - R4-7
+     - Found by ``make clock-tree`` on r29 and r30. The small zones of the
+       top's tree that hold only spare flops (the front end's gaps, the gap
+       between the north slices) hang on chains of up to 14 delay buffers,
+       aligned at the slow corner. Such a chain scales between the corners
+       unlike the rest of the tree: on r29 its flops came 13 ps before all
+       others at FF (spread 53.7 ps against 47), and on r30 before the trim
+       the spreads read 53.8 ps at SS and 57.1 ps at FF. A first trim that
+       timed FF alone moved the south gap's zone to the last place at SS
+       (61.7 ps).
+     - minor
+     - Open. A clock trim after the closing repair times both corners,
+       each in a session of its own, and swaps delay buffers over at most
+       16 flops from LVT to RVT until both spreads are 3 ps inside the bar
+       (``flow/vdi_top/clock_trim.tcl``); on r30's tree it gave 43.7 and
+       45.6 ps. On r31 a new leaf split put twelve registers 16 ps late at
+       SS, which a trim that only delays early flops cannot mend (60.2 and
+       54.1 ps; pending list). Aligning the tree at both corners remains
+       the better cure.
+     - ``make clock-tree LEVEL=vdi_top`` at SS and FF
+   * - R4-8
+     - Found by the top's whole runs of r29 and r30 (sign-off ``clocks``).
+       Two leaves reached 73 and 69 um from their drivers, and their far
+       flops read 66.2 and 63.5 ps of clock slew at TT against 60. The
+       leaf split of ``clock_balance.tcl`` had passed over both, because
+       one also drove a dummy load of the tree builder (``clkload*``) and
+       the other a clock gate that the script moves later, and either made
+       the leaf look like a branch.
+     - serious
+     - Fixed in r30 and r31: dummy loads and clock gates no longer keep a
+       leaf's registers from the split; r31's tree split nine leaves, and
+       no leaf's register lies more than 40 um from its driver.
+     - the top's whole run (sign-off ``clocks``) on r31
    * - RB-1
      - Found by the review of the Rev B plan. The Rev B arbiter joins the
        four banks' requests and queue heads into one decision and returns it

@@ -553,7 +553,24 @@ leaf only within 25 um of the leaf's driver, and after the tree a leaf with a re
 than 40 um from its driver, or with a register over 45 ps at the slow corner on the placement
 estimate, is split, a copy of its driver taking the far registers (``LEAF_SPLIT_UM``,
 ``LEAF_SLEW_PS``). A trial without the split failed the 60 ps at TT by 2.3 ps on a spare flop
-hung 66 um from its driver; r27 split three leaves and read 41.6 ps at TT.
+hung 66 um from its driver; r27 split three leaves and read 41.6 ps at TT. Since r30 the
+tree builder's dummy loads (``clkload*``) and the clock gates that the gate stage moves later
+no longer mark a leaf as a branch, because r29 and r30 missed the 60 ps at TT (66.2 and
+63.5 ps) on leaves that ran 73 and 69 um and that the split had passed over for that reason.
+
+Clock trim
+~~~~~~~~~~
+
+The groups are aligned at the slow corner. The small zones of spare flops in the gaps hang on
+long chains of delay buffers, and such a chain scales between the corners unlike the rest of
+the tree, whose delay is more wire. After the closing repair, ``flow/vdi_top/clock_trim.tcl``
+times the finished top at SS and at FF, each in a session of its own, with the flow's
+extraction and the SDC's derates, and swaps delay buffers (``clock_delay_*``) over at most 16
+flops from LVT to the RVT twin of the same footprint, which moves no cell and no wire. Each
+swap is the one that most lowers the larger of the two spreads' excess over 44 ps (the 47 ps of
+``make clock-tree`` less 3 ps); a swap adds 5 to 10 ps at SS and 2 to 3 ps at FF. The trim only
+delays early flops, so it cannot mend a late group: on r31 it left 60.2 ps at SS and 54.1 ps at
+FF (pending list).
 
 Clock routing
 ~~~~~~~~~~~~~
@@ -678,6 +695,23 @@ vertical. The tracker's links to the band (retirement reports in, the drain
 pointer out, the base back) therefore pass through the 12 um gaps north and
 south of the front end. Their latency only delays drains, with the start rule
 above.
+
+Die margins
+~~~~~~~~~~~
+
+The core ends 1.08 um inside the die, and the slices stand on the core's
+north and south edges. Before global routing the top puts an obstruction on
+M1 to M6 over the die margin along the slices' outer edges (the south margin
+from ``u_slice1``'s west edge to ``u_slice3``'s east edge, and the north
+margin over each north slice) and over the east margin beside the slices
+(``flow/vdi_top/route_prepare.tcl``). In top_route_r28 three nets ran along
+those margins on M2, one of them 99 um under ``u_slice1``, and up the gap
+between the south slices, where their repeaters stood far from every spare
+set. The north margin between the north slices (the register port's pins),
+the west margin (the lanes' pins) and the east margin beside the band (the
+result pins) stay open. With the margins closed, the top's global routing
+keeps 20% of each layer's tracks in hand instead of 25%, because the lanes
+beside the keep-out then carry those nets too.
 
 Die outline
 ~~~~~~~~~~~
@@ -1127,6 +1161,37 @@ the next runs, whose RTL and placement differ. The partitions are sized by the s
 top by the reach. The uniform grid that preceded this placement needed 58 sets at the top
 (top_place_r10), 4.64% of the cell area at placement with fill and taps counted.
 
+The top's sets
+~~~~~~~~~~~~~~
+
+At the top the reach, not the share, sets the count, and the two rules cannot both be met on
+this floorplan. The top's own logic lies in narrow strips round the partitions: the west strip
+(14 um wide and 232 um tall), the channel between the front end and the slices (8 um), the front
+end's north and south gaps, the gap between the north slices (11 um wide, 84 um tall) and the
+band east of the keep-out (154 by 64 um). With the members within 1.51 um of a set's centre and
+R the planned reach, a set covers 2(R - 1.51 - w/2) um of a strip w wide: at R = 23 um, 29 um of
+the west strip and 35 um of the channel, so those two take 8 and 7 sets, the gaps 7 more, and
+the band about 20. The greedy cover found 45 sets over the placed logic at R = 22 um
+(top_route_r28) and 48 with the channels' rows added at R = 23 um (top_route_r29). The share
+rule allows 0.025 A_f / a sets, with A_f the finished cell area: 41 sets at r28's 2,924 um^2.
+The top therefore places the sets that the reach needs, and its share stays above the band
+(pending list).
+
+The top has its own copy of the spare stage (``flow/vdi_top/spares.tcl``), so that the
+partitions' signed-off placements, which read the shared stage, stand as they are. It differs
+from the shared stage in two points:
+
+* Every 1 um of row in the four narrow channels (the channel between the front end and the
+  slices, the gap between the north slices and the front end's two gaps) counts as a logic
+  point. The tree, hold repair and the repairs at routing add cells there after placement,
+  where the placed logic can leave holes: in top_route_r28 a hold buffer in the north gap stood
+  26.6 um from the nearest set.
+* The planned reach keeps 2 um in hand instead of 3 (R = 23 um), since cells added in the
+  channels are covered as rows.
+
+The gap between the south slices is no channel of the top: no top logic belongs there, and
+since r29 no net can reach it through the die's margin (Floorplan, "Die margins").
+
 Protection
 ~~~~~~~~~~
 
@@ -1317,8 +1382,12 @@ access (``fresh``, ``cfg_write``, ``cfg_wdata[2]``), the register-port reset and
 Rev A's synthesized netlist. The bit is ORed into the next value of ``read_data[2]`` while a
 local ``STATUS`` read is loaded. ``read_data[2]`` stands about 70 um east of the register
 block's other cells, at the end of its next value's repair buffers, so the inverter and the
-OAI22 on that path come from the set nearest the flop. The first whole run of Rev B's top took
-them from the sets beside ``u_regs`` and missed setup there by 129.9 ps.
+OAI22 on that path come from a set near the flop. The first whole run of Rev B's top took
+them from the sets beside ``u_regs`` and missed setup there by 129.9 ps. The set is the nearest
+of the six sets nearest the flop whose use still leaves every cell within 25 um of a full set
+(``flow/revb/vdi_top.tcl``), because a used set is no full set: on r30 the nearest set, 16.4 um
+from the flop, left a repeater of the band 28.2 um from a full set, and the next, 22.5 um away,
+24.4 um.
 
 .. list-table::
    :header-rows: 1
@@ -1326,7 +1395,7 @@ them from the sets beside ``u_regs`` and missed setup there by 129.9 ps.
    * - Cell
      - In the two sets beside ``u_regs``
      - Rev B uses there
-     - In the set nearest ``read_data[2]``
+     - In the set near ``read_data[2]``
      - Left in the three sets
    * - SDFH flop
      - 4

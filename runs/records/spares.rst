@@ -176,3 +176,54 @@ Open
 * The greedy cover is not shown to be the smallest. At the top the reach sets the count.
 * Spare flops are not dont_touch, so a repair could resize one, and the check counts a
   resized flop as a member of a full set. None was resized in the runs above.
+
+The top's sets (r29 to r31)
+---------------------------
+
+r28's finished top read a share of 2.69% (45 sets) and a reach of 82.4 um. The four worst cells
+were repeaters of nets that ran along the die's margin (top route record, r29), and the fifth a
+hold buffer in the gap between the north slices, 26.6 um from a set, where the placed logic had
+left a hole. A greedy cover of r28's finished logic (a scratch script, not committed), with
+several random tie-breaks, needed 45 to 46 sets at the planned reach of the shared stage and 41
+only with 1.5 um less in hand; 2.5% of r28's 2,924 um^2 allows 41 sets. The top therefore
+cannot meet both rules on this floorplan, and the reach, which the requirements state as a
+bound, comes first.
+
+The top got its own copy of the stage (``flow/vdi_top/spares.tcl``; Specification, "The top's
+sets"): the narrow channels' rows count as logic points, 2 um are kept in hand instead of 3, and
+from r30 the two sets beside ``u_regs`` reach nothing in the cover, since Rev B uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sets
+     - Share (finished)
+     - Worst reach, Rev A
+     - Worst reach, Rev B (sets 0, 1 and one near ``read_data[2]`` used)
+   * - r28 (shared stage)
+     - 45
+     - 2.69%
+     - 82.4 um (``wire6299``, a detoured net)
+     - 82.4 um
+   * - r29 (channels, 2 um in hand)
+     - 48
+     - 2.93%
+     - 24.2 um (``hold3878``, west strip)
+     - 33.6 um beside ``u_regs``
+   * - r30 (sets beside ``u_regs`` reserved)
+     - 50
+     - 3.04%
+     - 23.8 um (``hold4374``, west strip)
+     - 28.2 um at a band repeater, with the set nearest ``read_data[2]`` used
+   * - r31 (r30's placement, tree and closing repair again)
+     - 50
+     - 3.04%
+     - 23.8 um (``hold5903``, west strip)
+     - 24.4 um (``u_drain/band_repeater1802``), with set 23 used for ``read_data[2]``
+
+Rev B's top now takes the set for ``read_data[2]`` as the nearest of the six sets nearest the
+flop whose use keeps every cell within 25 um of a full set (``flow/revb/vdi_top.tcl``). On r30's
+database the nearest set (16.4 um from the flop) left 28.2 um and the next (set 23, 22.5 um)
+24.4 um. Figures from ``make check-spares`` on r29, r30 and r31's finished databases and on Rev
+B's ECO of r30 and r31. The share stays above its band at the top (pending list).

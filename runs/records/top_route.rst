@@ -525,3 +525,96 @@ control mutants alone (13 of 20): setup +28.2 ps at SS, hold +12.9 ps at FF, clo
 41.5 ps at TT, port skew 20.4 ps, IR drop 1.44% (VSS), DRC, LVS, routing and levels pass.
 ``make clock-tree LEVEL=vdi_top``: flops' spread 43.0 ps at SS and 46.1 ps at FF (bar 47).
 ``make check-spares``: unchanged from r27 (2.69%, 82.4 um at ``wire6299``).
+
+r29 and r30: die margins, the top's own spare stage and the clock at the fast corner
+------------------------------------------------------------------------------------
+
+r28's spare check failed its reach at four repeaters in the gap between the south slices
+(``wire6299`` 82.4 um from the nearest set) and at a hold buffer in the gap between the north
+slices (26.6 um). A probe of the routed wires (a scratch script over ``6_final.odb``, not
+committed) found three nets that ran along the die's margin outside the core, where the slices
+meet the core's edge: ``net6605`` and ``net6302`` on M2 at y = 1.0 um from x = 57 to 156 um under
+``u_slice1`` and then up the south gap, ``net6310`` over a north slice. These are the three
+detours that r27 still counted.
+
+r29 (commit ``f5de81d``) closed the margins beside the slices with obstructions on M1 to M6
+before global routing (``flow/vdi_top/route_prepare.tcl``; Specification, "Die margins") and
+gave the top its own spare stage (``flow/vdi_top/spares.tcl``), whose sets also reach every
+1 um of row in the narrow channels, planned at 23 um. Its first global route stopped:
+
+.. code-block:: text
+
+   M4              535359         91950           17.18%             2 /  0 / 163
+   Total          2871974        527442           18.37%             4 /  1 / 189
+   [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 20%
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report named seven gcells, all at the west end of the lanes beside the keep-out
+(x 66 um, y 88 and 139 to 148 um) and at the corner of the west channel and the band, each one
+track over. The top's global routing now keeps 20% of the tracks in hand instead of 25%
+(commit ``9714d66``); the second try routed with no overflow (17.5% of the tracks used), and
+setup after the repair at global routing read +30.2 ps against the 30 ps margin.
+
+r29's finished top (``top_route_r29``): no net in the closed margins, 48 spare sets, spare reach
+24.2 um (passes), share 2.93% (fails). Its whole run (``signoff run``, with ``--record``) failed
+``clocks`` and left ``mutants`` open (13 of 20 in control, as before):
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 273 s
+           fail slew/func/TT: 66.169 ps (at most 60), spare_35_sdfh_1/CLK; 4 of 2305 pins over
+   SIGNOFF FAIL vdi_top (not signed off): 27 passed; failed: clocks; open: mutants
+
+and ``make clock-tree LEVEL=vdi_top`` failed at FF (flops' spread 53.7 ps against 47). Setup
+read +22.7 ps and hold +1.0 ps (input port ``lane_data[152]`` to an ingress skid register at
+FF). Rev B's ECO on r29 passed its spare share rule no better and failed the reach: with the two
+sets beside ``u_regs`` and the set nearest ``read_data[2]`` used, ``u_drain/_2364_`` beside
+``u_regs`` stood 33.6 um from a full set.
+
+Three causes, each fixed for r30:
+
+* The clock slew: the four spare flops of r29's west channel hung 73 um down the channel from
+  their leaf's driver. The leaf also drove one of the tree builder's dummy loads (``clkload*``,
+  whose output drives nothing), so ``clock_balance.tcl`` took the leaf for a branch and never
+  split it. Dummy loads no longer count (commit ``98f8f8c``); r30's tree split that leaf and its
+  offspring five times.
+* The fast-corner spread: the front end's south gap holds only two spare sets, and its zone
+  hangs on a chain of 14 delay buffers aligned at SS. Such a chain speeds up more at FF than the
+  rest of the tree, and its four flops came 13 ps before all others. A clock trim after the
+  closing repair (``flow/vdi_top/clock_trim.tcl``, in ``mk/top.mk``) reads the finished top at
+  FF alone and swaps delay buffers of the earliest chain from LVT to RVT, which moves no cell
+  and no wire, until the spread is 3 ps inside the bar. Measured on r29's database: each swap
+  adds 2.4 ps at FF and 7.5 ps at SS; four swaps gave 43.6 ps at FF and 45.3 ps at SS.
+* Rev B's reach: the sets beside ``u_regs`` are reserved for Rev B and reach nothing in the
+  top's cover, which then places 50 sets (r30). With sets 0, 1 and the third nearest to
+  ``u_regs`` removed from r30's trial placement, the worst reach read 23.3 um.
+
+r30's whole run (``top_route_r30``, stopped by us before its DRC and mutants, since its database
+was already superseded) failed ``clocks`` again:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 252 s
+           fail slew/func/TT: 63.451 ps (at most 60), u_tracker/epoch_last[3][15]$_DFFE_PP_/CLK; 3 of 2309 pins over
+
+This leaf of the west strip ran 69 um from its driver. A probe on r30's ``4_cts.odb`` (the
+split's own test, run alone) would have split it; during the split it also drove a clock gate,
+which the gate stage later moves to its own tap, and ``register_loads`` treated any gate on a
+leaf as a branch mark. Clock gates no longer keep a leaf's registers from the split (commit
+``dc2f5ed``). The FF-only trim of r30 swapped six buffers of the south gap's chain and left that
+zone last at SS (spread 61.7 ps); the trim now times both corners in sessions of their own,
+takes each buffer's swap delay as timed (5.1 to 10.1 ps at SS, 1.8 to 3.2 ps at FF on r30), and
+swaps only buffers over at most 16 flops, since a swap above the west zone, timed at 5 ps on
+its earliest flop, moved its latest by 8 ps. On r30's database (pre-trim spreads 53.8 ps at SS
+and 57.1 ps at FF) that trim gave 43.7 ps and 45.6 ps, as it had estimated.
+
+r31 (commit ``dc2f5ed``, from the clock tree on r30's placement): the split took nine leaves,
+among them the one above, and no leaf's register lies more than 40 um from its driver. Global
+routing had no overflow; setup after the repair at global routing +30.4 ps. The closing repair
+read the routed block at setup +27.2 ps and hold +12.3 ps, and its second pass at +28.7 ps and
++12.4 ps. But before the trim the flops spread over 72.3 ps at SS and 54.1 ps at FF: the split
+now also took a leaf of the west strip whose slew had read 45.5 ps (the bar was 45), and its
+twelve ``g_lane[3].u_ingress/lk_pixel`` registers, moved to a new buffer 40 um up the strip,
+came 16 ps after every other flop at SS. The trim, which only delays early flops, swapped two
+buffers and left 60.2 ps at SS and 54.1 ps at FF (``make clock-tree LEVEL=vdi_top``; the bar is
+47 ps).

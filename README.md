@@ -13,48 +13,56 @@ each), 123,215 placed cells in all.
 
 ![Finished top level](doc/images/vdi_top_route.png)
 
-The picture is the finished top of `top_route_r28`: the front end at the
+The picture is the finished top of `top_route_r31`: the front end at the
 west, the keep-out over the sensor's supply TSVs at the west end of the
-middle band with its two empty lanes, and the slices north and south of the
-band.
+middle band with its two empty lanes, the slices north and south of the
+band, and the obstructions that close the die's margins beside the slices.
 
 **Status: not signed off.** Release 1.0 is recorded at commit `e50446d`
 (`runs/records/release.rst`). Since then every level has been built again
-from an empty build folder (r27): both partitions with a 20 fF budget on
-every output, and the top with repeaters on the long nets at the
-partitions, the kit's slew limit on the views' pins, a repair on the final
-global route, clock leaves split where they reach too far, and a second
-closing repair. The figures below come from those runs unless a row names
-another; the release record keeps Release 1.0's. r28 then ran only the
-top's second closing repair again, timing the paths into the partitions
-with 45 ps more setup uncertainty, since a slice's view read one of them
-44 ps better than flat timing; the top's figures and flat timing below are
-r28's. CI passed in 379 s on commit `388ecd7`, which holds this state, and
-`make handoff` and `make handoff-revb` were built from its databases.
+from an empty build folder (r27, r28: partitions with a 20 fF budget on
+every output; top with repeaters on the long nets at the partitions, the
+kit's slew limit on the views' pins, a repair on the final global route and
+a second closing repair). The top was then built again from its placement
+(r29 to r31): the die's margins beside the slices are closed to signal
+wires, the top has its own spare stage, whose sets reach the narrow
+channels and keep the sets for Rev B out of the cover, the clock leaf split
+no longer passes over leaves with a dummy load or a clock gate, and a clock
+trim after the closing repair swaps delay buffers of outlying zones to RVT.
+The top's figures below are r31's (commit `dc2f5ed`), the partitions'
+r27's; the release record keeps Release 1.0's. CI passed in 484 s on commit
+`ad109a2`, which holds r31's flow. The hand-off views (`make handoff`,
+`make handoff-revb`) were last built from r28's databases and were not
+built again for r31.
 
 - Rev A: both partitions are signed off (`signoff run` whole with
   `--record`: SIGNOFF PASS, slice `slice_route_r12`, front end
-  `frontend_route_r16`). The top (`top_route_r28`) ends SIGNOFF OPEN: 28
-  checks pass, among them setup, hold, electrical, clocks, port skew, IR
-  drop, DRC, LVS, routing and levels, and the control mutants are caught 13
-  of 20 against a bar of 14. None of the seven survivors can be shown at the
-  ports by a legal input (top mutants record). Its whole run wrote r28's
-  figures to `runs/signoff.csv` with `--record`; that run is not a
-  sign-off.
+  `frontend_route_r16`). The top (`top_route_r31`) ends SIGNOFF OPEN: 28
+  checks pass, among them setup (+28.7 ps), hold (+12.2 ps), electrical,
+  clocks (clock slew 38.9 ps at TT, port skew 21.1 ps), IR drop (1.44%),
+  DRC, LVS, routing and levels, and the control mutants are caught 13 of 20
+  against a bar of 14. None of the seven survivors can be shown at the ports
+  by a legal input (top mutants record). Its whole run wrote r31's figures
+  to `runs/signoff.csv` with `--record`; that run is not a sign-off.
 - Rev B: the bench, the Rev B bench and the model pass on Rev B's RTL. Both
   changed levels are built by the metal-only ECO on Rev A's finished
-  databases (the top's of r28), keep every cell in place and give an empty XOR below
-  M1. Rev B's slice passes every check of its whole run but the mutants
-  over all modules (25 of 30 against 26, five survivors in queue entries
-  that no input meets): setup +13.9 ps, hold +15.3 ps, frozen, equivalence,
-  DRC and LVS. Rev B's top passes 29 checks of its own, mutants included
-  (setup +28.2 ps, hold +13.0 ps), and is open only on its levels check,
+  databases (the slice's of r27, the top's of r31), keep every cell in
+  place and give an empty XOR below M1. Rev B's slice passes every check of
+  its whole run but the mutants over all modules (25 of 30 against 26, five
+  survivors in queue entries that no input meets): setup +13.9 ps, hold
+  +15.3 ps, frozen, equivalence, DRC and LVS (`revb_slice_b3`). Rev B's top
+  is built on r31
+  (ECO, an empty XOR under M1 over 87,521,403 shapes, spare reach 24.4 um);
+  its whole run on r31 had not finished when this was written. On r28 it
+  (`revb_top_b6`) passed 29 checks and was open only on its levels check,
   which follows the slice. Rev B is not signed off.
-- The project's own scripts: flat timing (setup +14.0 ps at SS, hold
-  +12.9 ps at FF, no pin over the kit's slew or capacitance limits), clock
-  tree, scan, four-state reset, latency, SLVT, floorplan and the XOR pass;
-  the top's spare check fails (2.69% against 2.5%, and a repair buffer
-  82.4 um from the nearest set).
+- The project's own scripts: flat timing on r31 (setup +14.0 ps at SS,
+  hold +14.2 ps at FF, no pin over the kit's slew or capacitance limits),
+  scan, four-state reset, latency, SLVT, floorplan and the XOR pass. The
+  top's spare check passes its reach on both revisions (23.8 and 24.4 um)
+  and fails its share (3.04% and 2.98% against 2.5%). The top's clock-tree
+  measurement fails: its flops spread over 60.2 ps at SS and 54.1 ps at FF
+  against the project's 47 ps.
 
 Every open item stands in `signoff/pending` with its figure, cause and
 attempts. The RTL was frozen at commit `7863861` and changed after it for
@@ -67,14 +75,17 @@ four findings, each with its reason (`runs/records/rtl_freeze.rst`).
   compare whose two slots are the same slot, one in a reset of a strobe that
   no one reads during the reset, and two change only timing that the
   interface leaves free.
-- Top spare cells: 2.69% of the cell area against 1.8% to 2.5%, and a
-  repair buffer of global routing in the gap between the south slices
-  stands 82.4 um from the nearest full set (bar 25 um). The sets are
-  planned at placement, before the repairs add cells there.
+- Top spare cells: the reach passes on both revisions, but the share is
+  3.04% (Rev B 2.98%) against 1.8% to 2.5%. On this floorplan the reach
+  needs about 45 sets where 2.5% allows 41 (Specification, "The top's
+  sets").
+- Top clock tree: the flops spread over 60.2 ps at SS and 54.1 ps at FF
+  (r31) against the project's 47 ps. Twelve registers moved by a leaf split
+  for slew come 16 ps late at SS, and the zones of spare flops in the gaps
+  come early at FF. Sign-off's own clock checks (clock slew, port skew)
+  pass.
 - Rev B's slice: mutants over all modules 25 of 30 against 26 (the same
   unreachable queue entries), which also fails Rev B's top's levels check.
-- Rev B's top: the spare check fails as Rev A's (2.64%, the same repair
-  buffer 82.4 um from a set); the two sets beside the register block pass.
 
 ## Targets and results
 
@@ -87,23 +98,23 @@ estimates.
 |---|---|---|---|---|
 | Throughput, sustained workload | 4 events a cycle | 4.0000 lane words, 3.9378 events a cycle | 4.0000 lane words, 3.9377 events a cycle | bench `test=workload` (`make bench`, `make revb-bench`) |
 | Event latency, no contention | at most 14 cycles | 12 cycles | unchanged (Rev B moves only drains) | `make check-latency` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.7 ps, front end +26.5 ps, top +28.2 ps (TT +157.2, FF +204.5 ps in r27); flat +14.0 ps | slice +13.9 ps, top +28.2 ps | `slice_route_r12`, `frontend_route_r16`, `top_route_r28`, `chip_flat_r28`; Rev B whole runs (`revb_slice_b3`, `revb_top_b6`) |
-| Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat: 0 pins over at SS and FF (worst slack +8.7 ps at SS), 0 capacitance misses (r18: 498 and 185 pins over) | each changed level's own run passes; flat run not made on Rev B | `make flat-timing` on r28 (`chip_flat_r28`) |
-| Hold at FF and SS | no violation | slice +15.0 ps, front end +15.0 ps, top +12.9 ps at FF; flat +12.9 ps at FF | slice +15.3 ps, top +13.0 ps at FF | as above |
-| Clock slew (60 ps) and port skew (47 ps) | met | slice 22.9 and 16.4 ps, front end 36.6 and 45.9 ps, top 41.5 and 20.4 ps; top flops spread 43.0 ps at SS and 46.1 ps at FF against the project's 47 ps | slice and top pass (sign-off `clocks`) | as above, `make clock-tree` |
+| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.7 ps, front end +26.5 ps, top +28.7 ps; flat +14.0 ps | slice +13.9 ps, top +28.2 ps on r28 | `slice_route_r12`, `frontend_route_r16`, `top_route_r31`, `chip_flat_r31`; Rev B whole runs (`revb_slice_b3`, `revb_top_b6`) |
+| Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat on r31: 0 pins over at SS and FF (worst slack +21.3 ps at SS), 0 capacitance misses | each changed level's own run passes; flat run not made on Rev B | `make flat-timing` on r31 (`chip_flat_r31`) |
+| Hold at FF and SS | no violation | slice +15.0 ps, front end +15.0 ps, top +12.2 ps at FF; flat +14.2 ps at FF | slice +15.3 ps, top +13.0 ps on r28 at FF | as above |
+| Clock slew (60 ps) and port skew (47 ps) | met | slice 22.9 and 16.4 ps, front end 36.6 and 45.9 ps, top: sign-off `clocks` passes; top flops spread 60.2 ps at SS and 54.1 ps at FF against the project's 47 ps (fails) | slice and top pass (sign-off `clocks`) | as above, `make clock-tree LEVEL=vdi_top` on r31 |
 | SLVT share | at most 32% of cells | 0% at every level | 0% (no cell changes) | `make check-slvt` |
 | Utilization of the free core area | slice 54%, front end 47% | not measured on r12 and r16 (r11 and r15: placed 55.0% and 49.5%, finished 62.0% and 59.7%); sign-off reads 69.9% and 75.9% of the core finished | unchanged | `slice_route_r11`, `frontend_route_r15`; `slice_route_r12`, `frontend_route_r16` |
 | Partition channels | at most 12 um | 8 um east of the front end, 11.6 um gaps | unchanged | `make check-floorplan` |
 | Outline (locked goal) | slice 8,000, front end 7,500, top 63,000 um2 | 7,991, 7,383.8 and 62,096 um2 | unchanged (frozen) | sign-off `goals` |
 | Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | no router marker and no open net at any level | no router marker at either level | sign-off `routing` |
-| Static IR drop | 0.75% per partition, 2.25% top (3% shared) | slice 0.70%, front end 0.40%, top 1.44% | slice and top pass | sign-off `ir` |
+| Static IR drop | 0.75% per partition, 2.25% top (3% shared) | slice 0.70%, front end 0.40%, top 1.44% (r31) | slice and top pass (top on r28) | sign-off `ir` |
 | DRC and LVS | the kit's deck | pass at every level | slice and top pass | sign-off `drc`, `lvs` |
-| Metal-only change | XOR empty below M1 | | slice and top: no difference under M1 (4,526,957 and 87,484,853 shapes) | `make revb-xor` |
-| Spare cells | about 2%, a full set within 25 um | slice 2.18% (14.2 um), front end 2.20% (16.4 um), top 2.69% and 82.4 um (both fail) | slice: 39 spares used, 2.08% left, reach 21.2 um (passes); top: 16 used, 2.64% left, 82.4 um at a repair buffer (fails) | `make check-spares` |
+| Metal-only change | XOR empty below M1 | | slice and top: no difference under M1 (4,526,957 and 87,521,403 shapes) | `make revb-xor` |
+| Spare cells | about 2%, a full set within 25 um | slice 2.18% (14.2 um), front end 2.20% (16.4 um), top 3.04% (fails) and 23.8 um | slice: 39 spares used, 2.08% left, reach 21.2 um (passes); top: 16 used, 2.98% left (fails), reach 24.4 um | `make check-spares` |
 | Scan | every flop on a chain, each domain its own | 7 chains; slice 2,937, front end 2,758, top 2,216 and 83 flops | unchanged | `make check-scan`, `make check-spares` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 86.7% and 90%; front end 86.7% and 100%; top 93.3% and 65% (13 of 20) | slice 83.3% (25 of 30, bar 26) and 80%; top 90% and 70% (14 of 20) | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 86.7% and 90%; front end 86.7% and 100%; top 93.3% and 65% (13 of 20, r31) | slice 83.3% (25 of 30, bar 26) and 80%; top 90% and 70% (14 of 20, r28) | sign-off `mutants` |
 | Cells, first synthesis | slice 19,000, front end 18,000, top 10,000 (estimates) | slice 24,862 at the first synthesis, 28,248 in r12 (all 16 queue entries in use; partition load record), front end 14,492 (13,512 in r16), top 8,783 (12,173 with the ring buffer and its scan) | unchanged | `slice_synth_d16`, `frontend_synth_r1`, `slice_route_r12`, `frontend_route_r16`, `top_route_r27` |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, front end PASS, top OPEN (control mutants) | not signed off: slice fails mutants, top OPEN on levels only (29 pass) | sign-off whole runs |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, front end PASS, top OPEN (control mutants; `top_route_r31`) | not signed off: slice fails mutants; top on r28 OPEN on levels only (29 pass), on r31 not finished | sign-off whole runs |
 
 The cell counts are the specification's estimates, not bars. The slice is
 over its estimate at the smallest merge-queue depth that the specification
