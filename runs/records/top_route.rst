@@ -589,7 +589,7 @@ Three causes, each fixed for r30:
   top's cover, which then places 50 sets (r30). With sets 0, 1 and the third nearest to
   ``u_regs`` removed from r30's trial placement, the worst reach read 23.3 um.
 
-r30's whole run (``top_route_r30``, stopped by us before its DRC and mutants, since its database
+r30's whole run (``top_route_r30``, stopped before its DRC and mutants, since its database
 was already superseded) failed ``clocks`` again:
 
 .. code-block:: text
