@@ -58,16 +58,16 @@ vdi_top,timed_endpoints,11000
 vdi_top,wire_length_um,298710
 vdi_top_revb,bench_events_per_cycle,3.9377
 vdi_top_revb,bench_lane_words_per_cycle,4
-vdi_top_revb,cell_area_um2,2719
+vdi_top_revb,cell_area_um2,2673.99
 vdi_top_revb,core_area_um2,61022
 vdi_top_revb,die_area_um2,62096
 vdi_top_revb,excepted_endpoints,328
 vdi_top_revb,exceptions,14
-vdi_top_revb,hold_slack_ns,0.01295
+vdi_top_revb,hold_slack_ns,0.012294
 vdi_top_revb,max_delays_ns,0.943
 vdi_top_revb,period_ns,0.943
-vdi_top_revb,power_mw,196.908
-vdi_top_revb,setup_slack_ns,0.028241
+vdi_top_revb,power_mw,197.069
+vdi_top_revb,setup_slack_ns,0.028657
 vdi_top_revb,synth_cells,12261
-vdi_top_revb,timed_endpoints,10982
-vdi_top_revb,wire_length_um,303532
+vdi_top_revb,timed_endpoints,11002
+vdi_top_revb,wire_length_um,298985

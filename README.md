@@ -51,11 +51,12 @@ built again for r31.
   its whole run but the mutants over all modules (25 of 30 against 26, five
   survivors in queue entries that no input meets): setup +13.9 ps, hold
   +15.3 ps, frozen, equivalence, DRC and LVS (`revb_slice_b3`). Rev B's top
-  is built on r31
-  (ECO, an empty XOR under M1 over 87,521,403 shapes, spare reach 24.4 um);
-  its whole run on r31 had not finished when this was written. On r28 it
-  (`revb_top_b6`) passed 29 checks and was open only on its levels check,
-  which follows the slice. Rev B is not signed off.
+  (`revb_top_b7`, on r31,
+  with `--record`) passes 29 checks of its own, mutants included (90% and 70%,
+  14 of 20): setup +28.7 ps, hold +12.3 ps, clocks, equivalence, frozen, DRC,
+  LVS, IR 1.44%, an empty XOR under M1 (87,521,403 shapes) and a spare reach
+  of 24.4 um. It is open only on its levels check, which follows the slice.
+  Rev B is not signed off.
 - The project's own scripts: flat timing on r31 (setup +14.0 ps at SS,
   hold +14.2 ps at FF, no pin over the kit's slew or capacitance limits),
   scan, four-state reset, latency, SLVT, floorplan and the XOR pass. The
@@ -98,23 +99,23 @@ estimates.
 |---|---|---|---|---|
 | Throughput, sustained workload | 4 events a cycle | 4.0000 lane words, 3.9378 events a cycle | 4.0000 lane words, 3.9377 events a cycle | bench `test=workload` (`make bench`, `make revb-bench`) |
 | Event latency, no contention | at most 14 cycles | 12 cycles | unchanged (Rev B moves only drains) | `make check-latency` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.7 ps, front end +26.5 ps, top +28.7 ps; flat +14.0 ps | slice +13.9 ps, top +28.2 ps on r28 | `slice_route_r12`, `frontend_route_r16`, `top_route_r31`, `chip_flat_r31`; Rev B whole runs (`revb_slice_b3`, `revb_top_b6`) |
+| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.7 ps, front end +26.5 ps, top +28.7 ps; flat +14.0 ps | slice +13.9 ps, top +28.7 ps | `slice_route_r12`, `frontend_route_r16`, `top_route_r31`, `chip_flat_r31`; Rev B whole runs (`revb_slice_b3`, `revb_top_b7`) |
 | Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat on r31: 0 pins over at SS and FF (worst slack +21.3 ps at SS), 0 capacitance misses | each changed level's own run passes; flat run not made on Rev B | `make flat-timing` on r31 (`chip_flat_r31`) |
-| Hold at FF and SS | no violation | slice +15.0 ps, front end +15.0 ps, top +12.2 ps at FF; flat +14.2 ps at FF | slice +15.3 ps, top +13.0 ps on r28 at FF | as above |
+| Hold at FF and SS | no violation | slice +15.0 ps, front end +15.0 ps, top +12.2 ps at FF; flat +14.2 ps at FF | slice +15.3 ps, top +12.3 ps at FF | as above |
 | Clock slew (60 ps) and port skew (47 ps) | met | slice 22.9 and 16.4 ps, front end 36.6 and 45.9 ps, top: sign-off `clocks` passes; top flops spread 60.2 ps at SS and 54.1 ps at FF against the project's 47 ps (fails) | slice and top pass (sign-off `clocks`) | as above, `make clock-tree LEVEL=vdi_top` on r31 |
 | SLVT share | at most 32% of cells | 0% at every level | 0% (no cell changes) | `make check-slvt` |
 | Utilization of the free core area | slice 54%, front end 47% | not measured on r12 and r16 (r11 and r15: placed 55.0% and 49.5%, finished 62.0% and 59.7%); sign-off reads 69.9% and 75.9% of the core finished | unchanged | `slice_route_r11`, `frontend_route_r15`; `slice_route_r12`, `frontend_route_r16` |
 | Partition channels | at most 12 um | 8 um east of the front end, 11.6 um gaps | unchanged | `make check-floorplan` |
 | Outline (locked goal) | slice 8,000, front end 7,500, top 63,000 um2 | 7,991, 7,383.8 and 62,096 um2 | unchanged (frozen) | sign-off `goals` |
 | Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | no router marker and no open net at any level | no router marker at either level | sign-off `routing` |
-| Static IR drop | 0.75% per partition, 2.25% top (3% shared) | slice 0.70%, front end 0.40%, top 1.44% (r31) | slice and top pass (top on r28) | sign-off `ir` |
+| Static IR drop | 0.75% per partition, 2.25% top (3% shared) | slice 0.70%, front end 0.40%, top 1.44% (r31) | slice and top pass (top 1.44%) | sign-off `ir` |
 | DRC and LVS | the kit's deck | pass at every level | slice and top pass | sign-off `drc`, `lvs` |
 | Metal-only change | XOR empty below M1 | | slice and top: no difference under M1 (4,526,957 and 87,521,403 shapes) | `make revb-xor` |
 | Spare cells | about 2%, a full set within 25 um | slice 2.18% (14.2 um), front end 2.20% (16.4 um), top 3.04% (fails) and 23.8 um | slice: 39 spares used, 2.08% left, reach 21.2 um (passes); top: 16 used, 2.98% left (fails), reach 24.4 um | `make check-spares` |
 | Scan | every flop on a chain, each domain its own | 7 chains; slice 2,937, front end 2,758, top 2,216 and 83 flops | unchanged | `make check-scan`, `make check-spares` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 86.7% and 90%; front end 86.7% and 100%; top 93.3% and 65% (13 of 20, r31) | slice 83.3% (25 of 30, bar 26) and 80%; top 90% and 70% (14 of 20, r28) | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 86.7% and 90%; front end 86.7% and 100%; top 93.3% and 65% (13 of 20, r31) | slice 83.3% (25 of 30, bar 26) and 80%; top 90% and 70% (14 of 20, `revb_top_b7`) | sign-off `mutants` |
 | Cells, first synthesis | slice 19,000, front end 18,000, top 10,000 (estimates) | slice 24,862 at the first synthesis, 28,248 in r12 (all 16 queue entries in use; partition load record), front end 14,492 (13,512 in r16), top 8,783 (12,173 with the ring buffer and its scan) | unchanged | `slice_synth_d16`, `frontend_synth_r1`, `slice_route_r12`, `frontend_route_r16`, `top_route_r27` |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, front end PASS, top OPEN (control mutants; `top_route_r31`) | not signed off: slice fails mutants; top on r28 OPEN on levels only (29 pass), on r31 not finished | sign-off whole runs |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, front end PASS, top OPEN (control mutants; `top_route_r31`) | not signed off: slice fails mutants; top OPEN on levels only (29 pass, `revb_top_b7`) | sign-off whole runs |
 
 The cell counts are the specification's estimates, not bars. The slice is
 over its estimate at the smallest merge-queue depth that the specification
