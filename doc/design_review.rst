@@ -360,10 +360,10 @@ a check has run, and what it gave, is kept in the run records and not here.
        each in a session of its own, and swaps delay buffers over at most
        16 flops from LVT to RVT until both spreads are 3 ps inside the bar
        (``flow/vdi_top/clock_trim.tcl``); on r30's tree it gave 43.7 and
-       45.6 ps. On r31 a new leaf split put twelve registers 16 ps late at
-       SS, which a trim that only delays early flops cannot mend (60.2 and
-       54.1 ps; pending list). Aligning the tree at both corners remains
-       the better cure.
+       45.6 ps. On r31 lane 3's lookup registers behind their clock gate
+       came 16 ps late at SS, which a trim that only delays early flops
+       cannot mend (60.2 and 54.1 ps; pending list). Aligning the tree at
+       both corners remains the better cure.
      - ``make clock-tree LEVEL=vdi_top`` at SS and FF
    * - R4-8
      - Found by the top's whole runs of r29 and r30 (sign-off ``clocks``).

@@ -128,6 +128,7 @@ revb_top_b6,vdi_top,Rev B ECO on top_route_r28 (whole run with --record: SIGNOFF
 top_grt_r29a,vdi_top,global route with the die margins beside the slices closed (stopped: GRT-0116; overflow 189 in seven gcells at the keep-out lanes' west end; layer adjustment 25%),not run,not run,not run,189,not run,not recorded,not recorded,2026-12-27
 top_route_r29,vdi_top,whole sign-off run on the second closing repair with the margins closed and the top's own spare stage (SIGNOFF FAIL: clocks; 27 pass; clock slew 66.2 ps at TT on spare flops 73 um from their leaf's driver; control mutants 13 of 20; spares: 48 sets 2.93% reach 24.2 um; clock-tree FF spread 53.7 ps),22.7,0.0,1.0,0,0,2657.8,not recorded,2026-12-27
 top_route_r30,vdi_top,whole sign-off run with the sets beside u_regs reserved and dummy loads no longer branch marks (SIGNOFF FAIL: clocks; clock slew 63.5 ps at TT on a west-strip leaf 69 um long that a clock gate had kept from a split; spares: 50 sets 3.04% reach 23.8 um; Rev B reach 28.2 um; clock-tree SS spread 61.7 ps after the FF-only trim),not recorded,not recorded,not recorded,0,not recorded,not recorded,not recorded,2026-12-27
-top_route_r31,vdi_top,whole sign-off run from the clock tree on r30's placement with dummy loads and clock gates no longer kept from the leaf split and the trim at both corners (SIGNOFF OPEN: 28 pass; control mutants 13 of 20; clock slew 38.9 ps at TT; port skew 21.1 ps; IR 1.44%; spares 50 sets 3.04% reach 23.8 um; clock-tree spread 60.2 ps SS and 54.1 ps FF),28.7,0.0,12.2,0,0,2674,not recorded,2026-12-27
+top_route_r31,vdi_top,whole sign-off run from the clock tree on r30's placement with dummy loads and clock gates no longer kept from the leaf split and the trim at both corners (SIGNOFF OPEN: 28 pass; control mutants 13 of 20; clock slew 38.9 ps at TT; port skew 21.1 ps; IR 1.44%; spares 50 sets 3.04% reach 23.8 um; clock-tree spread 60.2 ps SS and 54.1 ps FF; lane 3's lookup registers last at SS),28.7,0.0,12.2,0,0,2674,not recorded,2026-12-27
 chip_flat_r31,chip,flat timing on r31 (FLAT-TIMING PASS: func SS setup +14.0 and hold +25.9; FF setup +225.4 and hold +14.2; shift passes; 0 slew and 0 capacitance pins),14.0,0.0,14.2,not run,not run,not recorded,not recorded,2026-12-27
 revb_top_b7,vdi_top,Rev B ECO on top_route_r31 with the read-data set chosen to keep the spare reach (whole run with --record: SIGNOFF OPEN on levels; 29 pass; XOR empty with 87521403 shapes; spares reach 24.4 um and share 2.98%),28.7,0.0,12.3,0,0,2674,12261 synthesized,2026-12-27
+top_route_r32t,vdi_top,trial from r31's placement with leaves split for slew only over 50 ps (branch and build folder of its own; not merged): trim estimate 62.0 ps at SS and 54.0 ps at FF; lane 3's lookup registers last at SS; closing repair read setup +25.6 ps and hold +10.7 ps on the routed block,not recorded,not recorded,not recorded,0,not recorded,not recorded,not recorded,2026-12-27

@@ -612,9 +612,17 @@ r31 (commit ``dc2f5ed``, from the clock tree on r30's placement): the split took
 among them the one above, and no leaf's register lies more than 40 um from its driver. Global
 routing had no overflow; setup after the repair at global routing +30.4 ps. The closing repair
 read the routed block at setup +27.2 ps and hold +12.3 ps, and its second pass at +28.7 ps and
-+12.4 ps. But before the trim the flops spread over 72.3 ps at SS and 54.1 ps at FF: the split
-now also took a leaf of the west strip whose slew had read 45.5 ps (the bar was 45), and its
-twelve ``g_lane[3].u_ingress/lk_pixel`` registers, moved to a new buffer 40 um up the strip,
-came 16 ps after every other flop at SS. The trim, which only delays early flops, swapped two
-buffers and left 60.2 ps at SS and 54.1 ps at FF (``make clock-tree LEVEL=vdi_top``; the bar is
-47 ps).
++12.4 ps. But before the trim the flops spread over 72.3 ps at SS and 54.1 ps at FF. The latest
+flops at SS were lane 3's lookup registers (``g_lane[3].u_ingress/lk_pixel`` and ``lk_pos``,
+behind their clock gate), 16 ps after every other flop. The split had also taken a leaf of the
+west strip whose slew read 45.5 ps (the bar was 45), with twelve registers, and that looked like
+the cause. The trim, which only delays early flops, swapped two buffers and left 60.2 ps at SS
+and 54.1 ps at FF (``make clock-tree LEVEL=vdi_top``; the bar is 47 ps).
+
+A trial r32 (branch and build folder of its own, from r31's placement, not merged) split leaves
+for their slew only over 50 ps at the slow corner's estimate. That leaf was no longer split,
+but lane 3's lookup registers came last again (565 to 581 ps at SS), and the trim left 62.0 ps
+at SS and 54.0 ps at FF (its own estimate; the trial was not measured further). The late group
+is therefore the lookup gate's, whose placement in the gate stage was not traced, and not the
+split's. The top's clock tree stays open on the project's spread bar (pending list); sign-off's
+clock checks pass on r31.

@@ -81,10 +81,10 @@ four findings, each with its reason (`runs/records/rtl_freeze.rst`).
   needs about 45 sets where 2.5% allows 41 (Specification, "The top's
   sets").
 - Top clock tree: the flops spread over 60.2 ps at SS and 54.1 ps at FF
-  (r31) against the project's 47 ps. Twelve registers moved by a leaf split
-  for slew come 16 ps late at SS, and the zones of spare flops in the gaps
+  (r31) against the project's 47 ps. Lane 3's lookup registers behind their
+  clock gate come 16 ps late at SS, and the zones of spare flops in the gaps
   come early at FF. Sign-off's own clock checks (clock slew, port skew)
-  pass.
+  pass. r28 passed this bar (43.0 and 46.1 ps).
 - Rev B's slice: mutants over all modules 25 of 30 against 26 (the same
   unreachable queue entries), which also fails Rev B's top's levels check.
 
