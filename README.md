@@ -31,9 +31,10 @@ no longer passes over leaves with a dummy load or a clock gate, and a clock
 trim after the closing repair swaps delay buffers of outlying zones to RVT.
 The top's figures below are r31's (commit `dc2f5ed`), the partitions'
 r27's; the release record keeps Release 1.0's. CI passed in 484 s on commit
-`ad109a2`, which holds r31's flow. The hand-off views (`make handoff`,
-`make handoff-revb`) were last built from r28's databases and were not
-built again for r31.
+`ad109a2`, which holds r31's flow. The hand-off views of both revisions
+(`make handoff`, `make handoff-revb`) were built from r31's databases, and
+the project's own checks (`make checks`, `check-floorplan-vdi_top`,
+`check-spares-bad`, `clock-tree-bad`) were run on them.
 
 - Rev A: both partitions are signed off (`signoff run` whole with
   `--record`: SIGNOFF PASS, slice `slice_route_r12`, front end
