@@ -203,6 +203,11 @@ class Integrator:
 
         if WINDOW <= distance < HALF_RANGE:
             return False
+        # A pointer may stand up to B + 32767, so the lane's own 512 positions can lie
+        # 32768 or more past B and are still newer than the window.
+        advance = (tag - self.pointer[lane]) & TAG_MASK
+        if distance >= HALF_RANGE and 1 <= advance <= WINDOW:
+            return False
         if distance >= HALF_RANGE or ahead(self.pointer[lane], tag):
             self.late = min(self.late + 1, COUNTER_MAX)
             return True
@@ -262,8 +267,9 @@ def run_case(lines, model=None):
 
     Lines are 'write ADDR DATA', 'read ADDR EXPECTED', 'event LANE TAG X Y',
     'marker LANE TAG', 'core_reset', 'drained TAG C0 .. C7' (that position
-    has drained with these counts) and 'base TAG'. Numbers may be decimal or
-    0x hexadecimal, and '#' starts a comment."""
+    has drained with these counts), 'base TAG' and 'stalled LANE WORDS' (words
+    waiting in that lane). Numbers may be decimal or 0x hexadecimal, and '#'
+    starts a comment."""
     model = model or Integrator()
     for number, line in enumerate(lines, 1):
         fields = line.split("#", 1)[0].split()
@@ -291,6 +297,10 @@ def run_case(lines, model=None):
         elif command == "base":
             if model.base != values[0]:
                 raise AssertionError(f"line {number}: base is {model.base}, expected {values[0]}")
+        elif command == "stalled":
+            waiting = len(model.pending[values[0]])
+            if waiting != values[1]:
+                raise AssertionError(f"line {number}: lane {values[0]} holds {waiting} words, expected {values[1]}")
         else:
             raise ValueError(f"line {number}: unknown command {command}")
     return model

@@ -2045,6 +2045,75 @@ module vdi_tb;
     check_counters();
   endtask
 
+  // Lane 2 marks 32700 past B, so events up to 512 past its pointer lie 32768 or more past B.
+  // They are newer than every drained position and must stall the lane, not count as late.
+  task automatic run_far_lane();
+    logic [15:0] far_mark = 16'h7FBC;
+    logic [15:0] far_tags [3] = '{16'h8016, 16'h80E8, 16'h7FC6};
+    logic [15:0] step_mark = 16'd32000;
+    logic [15:0] closing = 16'h80F0;
+    logic [13:0] pixel;
+    logic [255:0] counts;
+    int first_taken;
+    int taken;
+    int waited;
+    standard_setup(16'd0);
+    pixel = pixel_pool[2][0];
+    reg_write_checked(ADDR_REGION + map_code(pixel[6:0], pixel[13:7]), 32'hE9);
+
+    // Marker far ahead on lane 2
+    push(2, marker_word(far_mark));
+    wait_lanes(200);
+    wait_clk(4);
+
+    // Events past the marker, with B at 0
+    first_taken = lane_taken[2];
+    for (int n = 0; n < 3; n++) push(2, event_word(far_tags[n], pixel[6:0], pixel[13:7]));
+    wait_clk(50);
+    taken = lane_taken[2];
+    wait_clk(250);
+    if (lane_taken[2] != taken) fail("lane 2 kept taking words behind an event 90 past its marker");
+    if (lane_queue[2].size() < 1) fail($sformatf("lane 2 took %0d words behind an event 90 past its marker, at most 1 allowed", 2 - lane_queue[2].size()));
+    check_counters();
+    check_status();
+
+    // Other lanes step to 32000
+    // wait_drained would wait for lane 2's held word as well, so B is watched here instead.
+    for (int lane = 0; lane < lane_count; lane++) if (lane != 2) push(lane, marker_word(step_mark));
+    waited = 0;
+    while (base != step_mark + 16'd1 || beat_index != 0) begin
+      @(posedge clk);
+      if (++waited > 400000) begin
+        fail($sformatf("B is %0d after marker %0d on the other lanes, expected %0d", base, step_mark, step_mark + 16'd1));
+        break;
+      end
+    end
+    wait_clk(300);
+    if (lane_taken[2] != taken) fail($sformatf("lane 2 took a word with B at %0d, 789 short of its event %0d", base, far_tags[0]));
+    check_counters();
+    check_status();
+
+    // Other lanes reach lane 2's marker
+    for (int lane = 0; lane < lane_count; lane++) if (lane != 2) push(lane, marker_word(far_mark));
+    wait_drained(20000);
+    if (base != far_mark + 16'd1) fail($sformatf("B is %0d, expected %0d", base, far_mark + 16'd1));
+    if (lane_taken[2] - first_taken != 3) fail($sformatf("lane 2 has taken %0d of its 3 events with B at %0d", lane_taken[2] - first_taken, base));
+    for (int n = 0; n < 3; n++) begin
+      counts = '0;
+      if (accumulated.exists(int'(far_tags[n]))) counts = accumulated[int'(far_tags[n])];
+      if (counts == '0) fail($sformatf("bench error: no count expected for position %0d", far_tags[n]));
+    end
+    check_counters();
+
+    // Every lane closes past the events
+    push_marker_all(closing);
+    wait_drained(20000);
+    if (base != closing + 16'd1) fail($sformatf("B is %0d after marker %0d, expected %0d", base, closing, closing + 16'd1));
+    if (accumulated.size() != 0) fail($sformatf("bench error: %0d positions with counts did not drain", accumulated.size()));
+    check_counters();
+    check_status();
+  endtask
+
   task automatic run_fill();
     logic [15:0] filled;
     if (!QUEUE_PROBE) begin
@@ -2118,6 +2187,7 @@ module vdi_tb;
       "reset_sweep": run_reset_sweep();
       "random":      run_random();
       "quiet_lane":  run_quiet_lane();
+      "far_lane":    run_far_lane();
       "fill":        run_fill();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase

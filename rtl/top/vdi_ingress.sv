@@ -111,6 +111,7 @@ module vdi_ingress (
   logic [15:0] base_offset;
   logic [15:0] pointer_advance;
   logic        advance_zero;
+  logic        source_window;
   logic        newer;
   logic        late_event;
   logic        marker_bad;
@@ -120,11 +121,15 @@ module vdi_ingress (
   assign pointer_advance = tag - marker_pointer;
   assign advance_zero = pointer_advance == 16'd0;
 
-  assign newer = !base_offset[15] & (base_offset[14:9] != 6'd0);
+  // 1 to 512 past the lane's pointer. A pointer may stand up to B + 32767, so such an
+  // event can lie 32768 or more past B and is still newer than every drained position.
+  assign source_window = ((pointer_advance[15:9] == 7'd0) & !advance_zero) | (pointer_advance == 16'h0200);
+
+  assign newer = base_offset[15] ? source_window : (base_offset[14:9] != 6'd0);
 
   // The event is at or before M when (M - tag) mod 2^16 is below 32768, which is
   // the same as (tag - M) being zero or above 32768.
-  assign late_event = base_offset[15] | advance_zero | (pointer_advance[15] & (pointer_advance[14:0] != 15'd0));
+  assign late_event = (base_offset[15] & !source_window) | advance_zero | (pointer_advance[15] & (pointer_advance[14:0] != 15'd0));
 
   assign marker_bad = advance_zero | pointer_advance[15];
   assign stall = is_marker ? (!marker_bad & base_offset[15]) : newer;
