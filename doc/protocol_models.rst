@@ -96,7 +96,8 @@ enabled rule.
        closed position not drained
    * - Data
      - drained counts that differ from the accepted events, or hold an event
-       of another position (the next position that shares the slot)
+       of another position (the next position that shares the slot), and an
+       event within its lane's window that is dropped as late
    * - Order
      - a drain pointer that moves backwards or out of range, a base advance
        past the drain pointer, and the invariants that every marker pointer
@@ -204,16 +205,15 @@ threads each. The logs are in ``build/model/``.
    * - Fence and drain
      - no error
      - 4,708,240
-     - 21,645,360
-     - 196 s
+     - 20,417,392
+     - 193 s
    * - Bank pipeline, Rev A and Rev B
      - no error
      - 963,604
      - 9,227,384
-     - 85 s
+     - 78 s
 
-The whole target took 7 min 10 s and exited with status 0 (run with the
-registered Rev B decision below). Each design rule below was then turned
+The whole target took 6 min 51 s and exited with status 0. Each design rule below was then turned
 off in a copy of its model, and the verifier had to fail with the message
 shown. With two threads the number of states explored before the failure
 changes a little from run to run. The figures are from the same run.
@@ -233,38 +233,42 @@ changes a little from run to run. The figures are from the same run.
      - 653,008
    * - A marker half the tag space past B stalls
      - invariant "every marker pointer lies within half the tag space of B"
-     - 319
+     - 482
+   * - An event half the tag space past B but 1 to WINDOW past its lane's
+       pointer stalls
+     - an event within its lane's window is dropped as late
+     - 368
    * - A start write sets the drain pointer to S - 1 and ignores the link
        until the tracker confirms
      - drain of a position that is not closed or was drained
      - 55
    * - Idle needs no accepted event at or after B
      - drained counts differ from the accepted events
-     - 1,788,524
+     - 515,197
    * - Events retire at the slice input register, not ahead of a band stage
      - drained counts differ from the accepted events
-     - 110,805
+     - 142,363
    * - A drain waits for its epoch and every older one to empty
      - drained counts differ from the accepted events
-     - 42,391
+     - 29,485
    * - The issuing merge-queue entry takes no input
      - drained word differs from the increments before the close
-     - 1,617,060
+     - 1,588,420
    * - Forwarding from the write-data register
      - add stage took a stale word
-     - 14,254
+     - 11,119
    * - Forwarding from the word written in the last cycle
      - add stage took a stale word
-     - 58,275
+     - 56,925
    * - Bypass of a read of the slot being written
      - add stage took a stale word
-     - 253,851
+     - 253,531
    * - The slice fence on the drained slot
      - drained word differs from the increments before the close
-     - 1,827
+     - 1,978
    * - Rev B: a drain is decided once it has waited
      - drain not finished within its bound
-     - 789,865
+     - 780,190
 
 What the models found
 ---------------------
@@ -361,6 +365,11 @@ contain, in the run named.
      - ``test=window``
      - the lane stalls at B + 32767, and after the sink resumes every
        position drains with its counts
+   * - A lane marks 32700 past B, then sends events 10 to 300 past its
+       marker while the other lanes stay at B - 1
+     - ``test=far_lane``
+     - ``LATE`` stays 0, the lane stalls until B is within 511 of the
+       event, and the three events are counted when their positions drain
    * - A scan ends at B = 1000, then START of 0, and events for tag 0 follow
      - ``test=scans``
      - no result for tag 0 before every lane marks it, and its counts are

@@ -58,6 +58,7 @@ model-faults:
 	$(call model_fault,fence_drain,MARKER_BYPASS,deadlock)
 	$(call model_fault,fence_drain,MARKER_BYPASS,liveness property .* violated,off)
 	$(call model_fault,fence_drain,FAR_MARKER_STALL,every marker pointer lies within half)
+	$(call model_fault,fence_drain,OWN_WINDOW_STALL,within its lane.s window is dropped)
 	$(call model_fault,fence_drain,START_RESETS_POINTER,drain of a position that is not closed)
 	$(call model_fault,fence_drain,IDLE_NEEDS_NO_OPEN_EVENT,drained counts)
 	$(call model_fault,fence_drain,RETIRE_AT_SLICE,drained counts differ from the accepted events)

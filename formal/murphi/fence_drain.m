@@ -13,6 +13,7 @@ const
   -- DESIGN RULES
   MARKER_BYPASS: true;      -- the window never holds a marker
   FAR_MARKER_STALL: true;   -- a marker half the tag space past B stalls
+  OWN_WINDOW_STALL: true;   -- an event half past B but within its lane's window stalls
   START_RESETS_POINTER: true;
   IDLE_NEEDS_NO_OPEN_EVENT: true;
   RETIRE_AT_SLICE: true;    -- retire at the slice input register
@@ -168,10 +169,13 @@ var
   a: Distance;
 begin
   d := Dist(laneWord[l].tag, trackerBase);
+  a := Dist(laneWord[l].tag, marker[l]);
   if laneWord[l].kind = EVENT then
+    if OWN_WINDOW_STALL & d >= HALF & a >= 1 & a <= WINDOW then
+      return true;
+    end;
     return d >= WINDOW & d < HALF;
   end;
-  a := Dist(laneWord[l].tag, marker[l]);
   if a = 0 | a >= HALF then
     return false;
   end;
@@ -314,6 +318,10 @@ ruleset l: Lane do
   begin
     t := laneWord[l].tag;
     if laneWord[l].kind = EVENT then
+      a := Dist(t, marker[l]);
+      if a >= 1 & a <= WINDOW & Dist(t, trackerBase) >= WINDOW then
+        error "an event within its lane's window is dropped as late";
+      end;
       if Dist(t, trackerBase) < WINDOW & Dist(marker[l], t) >= HALF then
         inFlight[epochCurrent] := inFlight[epochCurrent] + 1;
         frontEnd[t][epochCurrent] := frontEnd[t][epochCurrent] + 1;
