@@ -389,7 +389,7 @@ a check has run, and what it gave, is kept in the run records and not here.
      - serious
      - Fixed in the plan (RB-4). Each bank grants itself from its own drain
        flops, and the middle's decision lands on D pins only. The rule in
-       Interface (Special cases) is restated. The routed trial on the slice
+       Interface (Accumulation rules) is restated. The routed trial on the slice
        still misses by 0.7 ps on one endpoint.
      - trial timing of the mapped Rev B arbiter on the routed slice
        (revb_slice_t2 to revb_slice_t4)

@@ -30,7 +30,8 @@ Clocks
 
 The two clocks are asynchronous and need no phase or frequency relation.
 Both must run while either reset is low, because the resets act through
-synchronizers. The block's clock trees start at its pins, and the chip's tree
+synchronizers. The host may stop ``reg_clk`` between accesses, with
+``reg_req`` and ``reg_ack`` both low, and the block keeps working. The block's clock trees start at its pins, and the chip's tree
 only has to deliver each clock to its pin.
 
 Resets
@@ -64,7 +65,8 @@ aggregator must hold its word until it is taken.
 The aggregator must keep these rules (Interface, Lane words):
 
 * Each lane keeps its events within 512 positions of its own oldest unmarked
-  position. The window cannot deadlock under this rule.
+  position. A lane can then wait for closed positions to drain, but the
+  window cannot deadlock under this rule.
 * Markers on a lane are cumulative and in tag order. A quiet lane must still
   send markers, because a position closes only once every lane has marked
   it.
@@ -78,9 +80,10 @@ Results
 -------
 
 Results leave on the east edge as two beats a position, with the host's side
-budgeted at 500 ps and 10 fF on each output. The stream carries at most one
-position in two cycles. The sustained workload needs one position in 64
-cycles. Back-pressure on ``res_tready`` first holds drains and, once the
+budgeted at 500 ps and 10 fF on each output. With ``res_tready`` held high,
+positions leave at one in 9 cycles in Rev A and one in 10 in Rev B. The
+sustained workload needs one position in 64 cycles, about 7 and 6.4 times
+less. Back-pressure on ``res_tready`` first holds drains and, once the
 window is full, stalls the lanes. No count is lost to it.
 
 Register port
@@ -250,9 +253,11 @@ every layer below M1 of Rev A, so the two revisions share their base layers,
 outline, pins and supply. It changes two things:
 
 * Each slice's read-port arbitration: an increment wins against a drain read
-  until the drain has been decided (Interface, Special cases). An
+  until the drain has been decided (Interface, Accumulation rules). An
   uncontended drain takes one cycle more than in Rev A, and a back-to-back
-  hot spot delays a drain by at most six cycles.
+  hot spot delays a drain by at most six cycles after that, so the drain
+  reads at the latest in the eighth cycle after every bank has passed its
+  fence.
 * ``STATUS.late_event`` (bit 2), a sticky late-event flag, write one to
   clear (Interface, Registers). Rev A reads the bit as 0.
 

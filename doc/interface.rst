@@ -57,17 +57,25 @@ A word with ``x = y = 16'hFFFF`` is a marker for ``tag``. Every other word is
 an event at pixel (x, y) of scan position ``tag``.
 
 The block keeps a window base B, the oldest position not yet drained, and a
-marker pointer ``M[i]`` for each lane. All tag arithmetic is modulo 2^16.
+marker pointer ``M[i]`` for each lane. B advances once a position's second
+beat has been captured from its slice into the result buffer, before the
+beats move on the stream, so B can count positions whose beats still wait
+for ``res_tready``. All tag arithmetic is modulo 2^16.
 
 Events
 ~~~~~~
 
-Each event is judged in this order, with ``d = (tag - B) mod 2^16``:
+Each event is judged in this order, with ``d = (tag - B) mod 2^16`` and
+``a = (tag - M[i]) mod 2^16``:
 
-#. d of 512 or more and below 32768: the event is newer than the window. The
-   lane stalls (``lane_ready`` stays low) until B has advanced far enough.
-#. d of 32768 or more, or ``(M[i] - tag) mod 2^16 < 32768``: the event is
-   late. It is dropped and the late counter is incremented.
+#. d of 512 or more and below 32768, or d of 32768 or more with a from 1 to
+   512: the event is newer than the window. The lane stalls (``lane_ready``
+   stays low) until B has advanced to within 511 of the tag. The second case
+   arises because a pointer can stand up to B + 32767 (see Markers), so the
+   lane's own 512 positions past its pointer can lie 32768 or more past B.
+#. Any other d of 32768 or more, or a of 0 or of 32768 or more (the tag is
+   at or before ``M[i]``): the event is late. It is dropped and the late
+   counter is incremented.
 #. The binned pixel lies outside the frame. The event is dropped and the
    out-of-frame counter is incremented.
 #. Otherwise the event is accepted and counts once into each label that its
@@ -106,8 +114,12 @@ the lane, at most one more word is already taken behind it. A lane whose
 lookup to the front end is held also holds its markers and dropped words.
 
 Each source must keep its events within 512 positions of its own oldest
-unmarked position. Under that rule the lane furthest behind never stalls, so
-the window cannot deadlock.
+unmarked position, that is with a from 1 to 512. Under that rule the lane
+furthest behind can still stall, when closed positions wait to drain (at the
+rate of Results, or while the sink holds off) and B lags its pointer. It
+waits only until those closed positions have drained, because B then reaches
+its pointer + 1 and every one of its events lies within the window. The
+window therefore cannot deadlock.
 
 Results
 -------
@@ -124,7 +136,10 @@ Beat   ``tlast``   ``tdata``
 
 Counts are 32 bits and wrap modulo 2^32. After a drain every count of the
 position's slot is zero. Results leave in tag order, one position at a time,
-and the stream never sends a position twice or skips one.
+and the stream never sends a position twice or skips one. With ``res_tready``
+held high, positions drain at one in 9 cycles in Rev A and one in 10 in
+Rev B, whether empty or counted, because the drain of the next position is
+requested only after the second beat of the previous one has been captured.
 
 Register port
 -------------
@@ -160,6 +175,8 @@ Address  Name           Access Reset    Function
 0x004    ``BIN_SHIFT``  rw     0        [3:0] binning shift
 0x005    ``STATUS``     ro     see text [0] idle, [1] clearing, [2] late event
                                         (Rev B only, write 1 to clear), [31:16] B
+                                        (advanced once a position's second beat
+                                        is in the result buffer)
 0x006    ``LATE``       rc     0        Late events, 32 bits, saturating
 0x007    ``FRAME``      rc     0        Out-of-frame events, 32 bits, saturating
 0x008    ``MARKER_ERR`` rc     0        Marker errors, 32 bits, saturating
@@ -171,6 +188,12 @@ Address  Name           Access Reset    Function
 
 ``rc`` counters are read-only, and any write clears them. A counter stops at
 2^32 - 1.
+
+A write of ``REGION[c]``, ``X_ORIGIN``, ``Y_ORIGIN`` or ``BIN_SHIFT`` while
+events are in the block is allowed. Each event in flight is judged by the old
+or the new value of each such register, and the choice is free and can differ
+between registers. Software that needs one setting for a whole scan writes it
+while the block is idle.
 
 ``STATUS.late_event`` (address 0x005, bit 2) exists in Rev B only. It is set
 in every cycle in which an event is dropped as late, which is the same drop
@@ -209,9 +232,12 @@ close it. A start write while not idle is ignored (``START`` keeps its
 value), and is still acknowledged. Reset gives the same state as a start
 write of 0.
 
-Lane words offered before the ``reg_ack`` of a start write are judged against
-the old or the new state, and the order is free. Sources must therefore hold
-their traffic from the start write until its ``reg_ack``.
+Lane words must not be offered from the start write until its ``reg_ack``.
+The outcome of a word offered in that time is undefined. The block can judge
+it against the old state and still take the start, with ``STATUS.idle``
+reading 1 afterwards, and the count of an event accepted that way stays in
+its slot and drains with the new scan's position that shares the slot, which
+corrupts the new scan.
 
 Region codes and the map
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,10 +282,15 @@ These rules give the outcome wherever requests meet on one count or port.
   in the first cycle from c on in which no bank has an increment waiting, and
   in cycle c + 6 at the latest, so the drain is granted in cycle c + 1 when
   the banks are quiet and by cycle c + 7 under a back-to-back hot spot.
-  Either way the drained counts are the same. Only the timing differs.
+  Counted from c, increments hold the read ports for at most seven cycles
+  (c to c + 6) and the drain reads in the eighth (c + 7), which is the
+  requirement's eight cycles. The six cycles lost are counted from the quiet
+  grant in c + 1. Either way the drained counts are the same. Only the
+  timing differs.
 * A register access to the map against lookups in one bank: both are
   performed, in an order that is free (see above).
-* A start write against traffic: see "Idle and start".
+* A start write against traffic: forbidden, with an undefined outcome (see
+  "Idle and start").
 
 Resets
 ------
@@ -274,6 +305,8 @@ Reset         Minimum length             Clears
                                          its staging register and the
                                          register port handshake
 ``reg_rst_n`` 4 cycles of ``reg_clk``    the register port handshake
+              and 4 of ``clk``, whichever
+              is longer
 ============= ========================== ==============================
 
 A core reset alone:

@@ -111,19 +111,30 @@ Interface (Lane words). Inside the block they are kept as follows.
 * Position t lives in slice ``t[1:0]`` at slot ``t[8:2]``. Consecutive
   positions use different slices. The slot map stays unique across the 16-bit
   tag wrap because 2^16 is a multiple of 512.
-* The drain controller owns B and advances it after each drain. The tracker
+* The drain controller owns B and advances it once a drain's second beat is
+  in the result buffer, before the beats leave on the stream. The tracker
   and the ingress units work from a copy that lags by the latency of the
   tracker's links. A lagging B can only stall a lane longer. It never lets a
   late event in, because a drained position is closed, so each lane's
   pointer has passed it and the pointer test drops the event.
+* The half-range test of d alone cannot tell late from new for an event
+  32768 or more past B. A pointer can stand up to B + 32767, so the lane's
+  own events up to 512 past it can lie up to B + 33279. The ingress therefore
+  takes an event with d of 32768 or more as newer than the window, and stalls
+  it, when it lies 1 to 512 past its own lane's pointer, and as late
+  otherwise. Such an event is newer than every drained position, and B
+  reaches the lane's pointer + 1 without any word of that lane.
 * A marker is never held by the window while ``(T - B) mod 2^16`` is below
   32768, however far past B + 511 it lies. A valid marker at 32768 or more
   stalls its lane until B advances. This keeps all marker pointers within
   half the tag range of B, where the half-range compares are exact. A lane
   whose pointer is B - 1, which is what holds position B open, never meets
   this condition, so the stall cannot deadlock.
-* Under the source rule of Interface the lane furthest behind never stalls on
-  an event either, and the window cannot deadlock.
+* Under the source rule of Interface the lane furthest behind stalls on an
+  event only while closed positions wait to drain, at the drain rate of
+  Throughput or while the sink holds off. Once they have drained, B reaches
+  its pointer + 1 and every one of its events lies in the window, so the
+  window cannot deadlock.
 
 Pipeline
 --------
@@ -367,9 +378,12 @@ travel in band, the throughput target is read as four lane words a cycle with
 no stall. The testbench reports ``FIGURE lane_words_per_cycle`` against a bar
 of 4.0, and ``FIGURE events_per_cycle`` beside it.
 
-The result stream carries at most one position in two cycles, because each
-drain takes two beats. The workload closes one position in 64 cycles, which
-leaves the output a margin of 32 times.
+Positions drain at one in 9 cycles in Rev A and one in 10 in Rev B, empty
+or counted, with ``res_tready`` held high (run record Drain rate). The drain controller requests the
+next position only after the second beat of the previous one has been
+captured, so the slice's read latency and the two beats add up in each drain.
+The workload closes one position in 64 cycles, which leaves the output a
+margin of about 7 times in Rev A and 6.4 times in Rev B.
 
 Clocks, modes and scan
 ----------------------
@@ -1210,7 +1224,7 @@ removed or moved, and nothing below M1 changes. Rev A ships as well.
 
 * Each slice's read-port arbitration lets increments win while the drain
   waits, and decides the drain from registered state once every bank is
-  past its fence (Interface, Special cases). The wait counter is three spare
+  past its fence (Interface, Accumulation rules). The wait counter is three spare
   flops on an ungated leaf of the slice master, with the gates of the spare
   sets beside the arbiter and beside each bank.
 * A sticky late-event status bit, write one to clear, is set when an event is
@@ -1493,8 +1507,8 @@ flops. The partitions take the synchronized core reset on their own
      - none, because no ``reg_clk`` flop is in the core reset (8 ``clk``
        cycles are 7.5 ns in ``func``)
    * - ``reg_rst_n``
-     - 4 (the 40 ns of 4 ``reg_clk`` cycles are 42 ``clk`` cycles in
-       ``func``)
+     - 4, and the longer of 4 ``reg_clk`` and 4 ``clk`` cycles in all (the
+       40 ns of 4 ``reg_clk`` cycles are 42 ``clk`` cycles in ``func``)
      - 4
 
 We derive the lengths as follows.
@@ -1503,12 +1517,13 @@ We derive the lengths as follows.
   a reset of L cycles at the pin is low for at least L - 1 cycles at its
   output.
 * One cycle of synchronous reset clears a flop, and clears a handshake
-  between levels when both ends are in reset in the same cycle. The
-  synchronized core reset is retimed by one register stage into a copy for
-  each partition and for each side of the top, all at the same depth, so
-  all copies enter and leave reset on the same edge. At 8 cycles they are
-  low together for at least 7 cycles. Should placement need a further stage,
-  it is added to all copies to keep the depths equal.
+  between levels when both ends are in reset in the same cycle. The top has
+  one core reset synchronizer. Its output drives every partition and every
+  unit of the top as one net, with no retiming stage, and the flow only
+  buffers that net, so every flop enters and leaves reset on the same edge.
+  The clock gates in front of reset flops are enabled by the reset itself.
+  At 8 cycles at the pin the net is low for at least 7 cycles, against the
+  one cycle that clears the core, which leaves 6 cycles in hand.
 * At 4 ``reg_clk`` cycles the ``reg_clk`` copy is low for at least 3 cycles,
   and the ``clk`` copy for at least 41 cycles in ``func``. After the pin
   rises, the ``clk`` copy leaves reset within 3 ``clk`` cycles (2.8 ns) and
@@ -1516,6 +1531,14 @@ We derive the lengths as follows.
   is therefore out of reset before the first request can be captured, and an
   access raised in the first ``reg_clk`` cycle after the reset is
   performed.
+* The figures above are for ``func``, but the last one holds at every ratio of
+  the clocks once the reset lasts the longer of 4 ``reg_clk`` and 4 ``clk``
+  cycles. The ``clk`` copy is then low for at least 3 cycles and clears the
+  core-side handshake. The host holds ``reg_req`` until ``reg_ack``, and the
+  core side takes the request when its own copy leaves reset, however late
+  that is against ``reg_clk``. The testbench checks this at ``func``'s clocks
+  only. Where ``reg_clk`` is faster than ``clk``, 4 ``reg_clk`` cycles alone
+  could end before the ``clk`` synchronizer has seen the reset.
 
 A core reset alone has these effects.
 

@@ -138,8 +138,9 @@ Rev B's RTL is kept as patches in `eco/revb` that make applies to a copy of
 the RTL (`make revb-rtl`). Each slice's banks now step their own drain flops
 through idle, fenced, waiting and read, an increment wins the read port
 while the drain waits, and the slice decides the drain in the first cycle
-with no increment waiting, or after six cycles lost (Interface, Special
-cases). `STATUS[2]` becomes a sticky late-event bit, cleared by writing one.
+with no increment waiting, or after six cycles lost, so that the drain reads
+by the eighth cycle after every bank has passed its fence (Interface,
+Accumulation rules). `STATUS[2]` becomes a sticky late-event bit, cleared by writing one.
 The bench runs on the copy with `+revb` (`make revb-bench`, 13 of 13 pass),
 and a Rev B bench of its own checks the aging and the late-event bit (`make
 revb-tb`: the delay rises to 6 and stays there, a quiet drain takes 24 cycles
