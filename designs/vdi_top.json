@@ -17,7 +17,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=hotspot", "+test=window", "+test=scans", "+test=fence", "+test=map",
                  "+test=core_reset", "+test=reg_reset", "+test=both_resets", "+test=reset_sweep", "+test=random +seed=1",
-                 "+test=quiet_lane", "+test=far_lane"]
+                 "+test=quiet_lane"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vdi_ref.py",

@@ -73,9 +73,9 @@ Each event is judged in this order, with ``d = (tag - B) mod 2^16`` and
    stays low) until B has advanced to within 511 of the tag. The second case
    arises because a pointer can stand up to B + 32767 (see Markers), so the
    lane's own 512 positions past its pointer can lie 32768 or more past B.
-#. Any other d of 32768 or more, or a of 0 or of 32768 or more (the tag is
-   at or before ``M[i]``): the event is late. It is dropped and the late
-   counter is incremented.
+#. Any other d of 32768 or more, or a of 0 or above 32768 (the tag is at or
+   before ``M[i]``): the event is late. It is dropped and the late counter is
+   incremented.
 #. The binned pixel lies outside the frame. The event is dropped and the
    out-of-frame counter is incremented.
 #. Otherwise the event is accepted and counts once into each label that its
@@ -120,6 +120,10 @@ rate of Results, or while the sink holds off) and B lags its pointer. It
 waits only until those closed positions have drained, because B then reaches
 its pointer + 1 and every one of its events lies within the window. The
 window therefore cannot deadlock.
+
+An event outside the source rule has no defined outcome. With d of 512 to
+32767 it can stall its lane for good, and ``STATUS.idle`` can read 1 while
+the lane holds it. With d of 32768 or more it is dropped as late.
 
 Results
 -------

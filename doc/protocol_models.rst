@@ -367,7 +367,7 @@ contain, in the run named.
        position drains with its counts
    * - A lane marks 32700 past B, then sends events 10 to 300 past its
        marker while the other lanes stay at B - 1
-     - ``test=far_lane``
+     - ``test=quiet_lane``
      - ``LATE`` stays 0, the lane stalls until B is within 511 of the
        event, and the three events are counted when their positions drain
    * - A scan ends at B = 1000, then START of 0, and events for tag 0 follow

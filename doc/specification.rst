@@ -1618,8 +1618,10 @@ the following.
    * - ``test=random``
      - random traffic against the scoreboard (``+seed=N``)
    * - ``test=quiet_lane``
-     - a lane quiet for more than half the tag range after an accepted
-       event, with idle read throughout
+     - a lane marked 32700 past B with events 10 to 300 past its marker,
+       which stall until B is within reach and are then counted, and a lane
+       quiet for more than half the tag range after an accepted event, with
+       idle read throughout
    * - ``test=fill``
      - every bank of every slice filled to entry 15 by a burst of new slots with a drain
        read inside it, and inputs added into entries 9 to 12, failing unless entry 15 of every

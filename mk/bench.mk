@@ -1,6 +1,6 @@
 BENCH_DIR     ?= build/bench/obj
 BENCH_THREADS ?= 2
-BENCH_RUNS    ?= workload hotspot window scans fence map core_reset reg_reset both_resets reset_sweep random quiet_lane far_lane fill
+BENCH_RUNS    ?= workload hotspot window scans fence map core_reset reg_reset both_resets reset_sweep random quiet_lane fill
 BENCH_SEED    ?= 1
 BENCH_PERIOD  ?= 0.943
 BENCH_PLUSARGS ?=

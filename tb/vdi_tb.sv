@@ -740,6 +740,18 @@ module vdi_tb;
     wait_clk(64);
   endtask
 
+  // Waits for B alone, for runs in which a stalled lane keeps wait_lanes from returning.
+  task automatic wait_base(logic [15:0] target, int limit);
+    int waited = 0;
+    while (base != target || beat_index != 0) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        fail($sformatf("B is %0d after %0d cycles, expected %0d", base, limit, target));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_idle(int limit);
     logic [31:0] status;
     int tries = 0;
@@ -2019,44 +2031,22 @@ module vdi_tb;
     check_status();
   endtask
 
-  // A lane is quiet for more than half the tag range after its last event, then takes one more.
-  // Idle must follow that event alone, whatever lies half a range behind it.
-  task automatic run_quiet_lane();
-    logic [31:0] status;
-    standard_setup(16'd0);
-    push(0, random_event(16'd10, -1));
-    push_marker_all(16'd10);
-    wait_drained(2000);
-
-    push_marker_all(16'd32700);
-    wait_drained(400000);
-    check_status();
-    push(0, random_event(16'd32800, -1));
-    wait_lanes(200);
-    wait_clk(20);
-    reg_read(ADDR_STATUS, status);
-    if (status[0]) fail($sformatf("STATUS %08h shows idle while lane 0 holds an event for 32800", status));
-
-    push_marker_all(16'd32800);
-    wait_drained(5000);
-    reg_read(ADDR_STATUS, status);
-    if (!status[0]) fail($sformatf("STATUS %08h is not idle after position 32800 drained", status));
-    check_status();
-    check_counters();
-  endtask
-
   // Lane 2 marks 32700 past B, so events up to 512 past its pointer lie 32768 or more past B.
   // They are newer than every drained position and must stall the lane, not count as late.
-  task automatic run_far_lane();
+  // Lane 0 is then quiet for more than half the tag range after its last event, and takes one
+  // more. Idle must follow that event alone, whatever lies half a range behind it.
+  task automatic run_quiet_lane();
     logic [15:0] far_mark = 16'h7FBC;
     logic [15:0] far_tags [3] = '{16'h8016, 16'h80E8, 16'h7FC6};
+    logic [15:0] quiet_tag = 16'd300;
     logic [15:0] step_mark = 16'd32000;
     logic [15:0] closing = 16'h80F0;
+    logic [15:0] last_tag;
     logic [13:0] pixel;
     logic [255:0] counts;
+    logic [31:0] status;
     int first_taken;
     int taken;
-    int waited;
     standard_setup(16'd0);
     pixel = pixel_pool[2][0];
     reg_write_checked(ADDR_REGION + map_code(pixel[6:0], pixel[13:7]), 32'hE9);
@@ -2077,19 +2067,19 @@ module vdi_tb;
     check_counters();
     check_status();
 
+    // Last event of lane 0
+    // The pointers later stop 32708 past it and the next event comes 32808 past it, so only
+    // that event lies more than half the tag range away.
+    push(0, random_event(quiet_tag, -1));
+    for (int lane = 0; lane < lane_count; lane++) if (lane != 2) push(lane, marker_word(quiet_tag));
+    wait_base(quiet_tag + 16'd1, 20000);
+    if (lane_taken[2] != taken) fail($sformatf("lane 2 took a word with B at %0d, %0d short of its event %0d", base, far_tags[0] - base, far_tags[0]));
+
     // Other lanes step to 32000
-    // wait_drained would wait for lane 2's held word as well, so B is watched here instead.
     for (int lane = 0; lane < lane_count; lane++) if (lane != 2) push(lane, marker_word(step_mark));
-    waited = 0;
-    while (base != step_mark + 16'd1 || beat_index != 0) begin
-      @(posedge clk);
-      if (++waited > 400000) begin
-        fail($sformatf("B is %0d after marker %0d on the other lanes, expected %0d", base, step_mark, step_mark + 16'd1));
-        break;
-      end
-    end
+    wait_base(step_mark + 16'd1, 400000);
     wait_clk(300);
-    if (lane_taken[2] != taken) fail($sformatf("lane 2 took a word with B at %0d, 789 short of its event %0d", base, far_tags[0]));
+    if (lane_taken[2] != taken) fail($sformatf("lane 2 took a word with B at %0d, %0d short of its event %0d", base, far_tags[0] - base, far_tags[0]));
     check_counters();
     check_status();
 
@@ -2112,6 +2102,21 @@ module vdi_tb;
     if (accumulated.size() != 0) fail($sformatf("bench error: %0d positions with counts did not drain", accumulated.size()));
     check_counters();
     check_status();
+
+    // Lane 0 takes one more event
+    last_tag = closing + 16'd100;
+    push(0, random_event(last_tag, -1));
+    wait_lanes(200);
+    wait_clk(20);
+    reg_read(ADDR_STATUS, status);
+    if (status[0]) fail($sformatf("STATUS %08h shows idle while lane 0 holds an event for %0d", status, last_tag));
+
+    push_marker_all(last_tag);
+    wait_drained(5000);
+    reg_read(ADDR_STATUS, status);
+    if (!status[0]) fail($sformatf("STATUS %08h is not idle after position %0d drained", status, last_tag));
+    check_status();
+    check_counters();
   endtask
 
   task automatic run_fill();
@@ -2187,7 +2192,6 @@ module vdi_tb;
       "reset_sweep": run_reset_sweep();
       "random":      run_random();
       "quiet_lane":  run_quiet_lane();
-      "far_lane":    run_far_lane();
       "fill":        run_fill();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase

@@ -142,15 +142,21 @@ module vdi_tb_revb;
   logic [15:0] base = 16'd0;
   logic [15:0] pointer [4] = '{16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF};
 
+  // A word is judged here as it is taken. A word that stalls its lane gets the same verdict
+  // once B has come within reach, because its lane's pointer cannot change meanwhile.
   task automatic taken_word(int lane, logic [47:0] word);
     logic [15:0] tag = word[47:32];
-    logic [15:0] behind;
+    logic [15:0] past_base;
+    logic [15:0] past_pointer;
+    bit          source_window;
     if (word[31:0] == 32'hFFFFFFFF) begin
       pointer[lane] = tag;
       return;
     end
-    behind = pointer[lane] - tag;
-    if ((tag - base) >= 16'd32768 || !behind[15]) begin
+    past_base = tag - base;
+    past_pointer = tag - pointer[lane];
+    source_window = past_pointer >= 16'd1 && past_pointer <= 16'd512;
+    if (past_pointer == 16'd0 || past_pointer > 16'd32768 || (past_base >= 16'd32768 && !source_window)) begin
       late_taken++;
       return;
     end

@@ -13,7 +13,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload +revb", "+test=hotspot +revb", "+test=window +revb", "+test=scans +revb", "+test=fence +revb", "+test=map +revb", "+test=core_reset +revb", "+test=reg_reset +revb", "+test=both_resets +revb", "+test=reset_sweep +revb", "+test=random +seed=1 +revb", "+test=quiet_lane +revb", "+test=far_lane +revb"]
+    "plusargs": ["+test=workload +revb", "+test=hotspot +revb", "+test=window +revb", "+test=scans +revb", "+test=fence +revb", "+test=map +revb", "+test=core_reset +revb", "+test=reg_reset +revb", "+test=both_resets +revb", "+test=reset_sweep +revb", "+test=random +seed=1 +revb", "+test=quiet_lane +revb"]
   },
   "spec": "doc/specification.rst",
   "model": "model/vdi_ref.py",
