@@ -57,6 +57,11 @@ export POST_DETAIL_PLACE_TCL = flow/vdi_top/place_repair.tcl
 export PRE_GLOBAL_PLACE_TCL = flow/vdi_top/place_sides.tcl
 export DONT_BUFFER_PORTS = 1
 export GPL_TIMING_DRIVEN = 0
+# The placer reckons the fenced strip's fill from the strip's box less 1,951 um^2 that it takes
+# as fixed, although the rows there hold the cells at about 40%, and its pin-density adjustment
+# adds 12% to the strip's cells on top. With the mended ingress (r33) that came to 103%, which
+# stops global placement (GPL-0301), so the adjustment is left out.
+export GLOBAL_PLACEMENT_ARGS = -disable_pin_density_adjust
 export PRE_RESIZE_TCL = flow/vdi_top/fanout_trees.tcl
 
 export MIN_ROUTING_LAYER = M2

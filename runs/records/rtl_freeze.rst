@@ -157,3 +157,43 @@ RTL (``lane_words_per_cycle`` 4.0000, ``events_per_cycle`` 3.9378), and a scratc
 five entries held back (``DEPTH - 5 - pending`` in the room rule) fails ``test=fill`` at
 6,622 ns and ``test=fence`` at 84,166 ns on this assertion. The front end's gate-level runs
 are judged by its next whole run.
+
+Late rule for a lane far ahead of B
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reason: a failing input. A lane's valid marker is set at once while ``(T - B) mod 2^16`` is
+below 32768, so its pointer can stand at B + 32767, and the source rule lets it send events up
+to 512 past that pointer. The ingress took every event with ``d = (tag - B) mod 2^16`` of 32768
+or more as late. With B at 0, lane 2 marked 0x7FBC and then sent 0x8016, 0x80E8 and 0x7FC6:
+``LATE`` read 2, the counts of 32790 and 33000 never drained, and Rev B set
+``STATUS.late_event``. The fence and drain model carried the same judgment and did not see it,
+because its data check compared the drained counts with the accepted events only.
+
+Change: ``vdi_ingress`` takes an event with d of 32768 or more as newer than the window, and
+stalls the lane, when it lies 1 to 512 past its own lane's pointer
+(``source_window``). Every other event with d of 32768 or more stays late. The same rule went
+into the reference model, the fence and drain model (design rule ``OWN_WINDOW_STALL``, with an
+error for a lane's own event dropped as late) and the Rev B bench's scoreboard. Rev B's late
+bit takes the ingress's late strobe, so its patch needed no change. The order of judgment is in
+Interface (Events).
+
+Review outcome: no fault. The review compared the verdict of the Verilator-built ingress with
+the model's rule over every (M - B, tag - B) pair (2^32, each with a random B), with no
+mismatch, and ran a variant of the fence and drain model in which lanes also send events at or
+before their pointer (14,784,656 states, no error, no deadlock; the old rule fails in 139
+states). Scratch runs of the bench at the tag wrap (M = B + 32767 across 0xFFFF, events at
+a = 1 and 512), with every lane stalled behind the held-off sink, and with random traffic and
+marker jumps of 32000 to 32767 (seeds 1 to 6) passed on the new RTL and failed on the old. A
+START during the stall was ignored and a core reset dropped the held word, as Interface says.
+Those scratch runs are not kept. The review noted that an event outside the source rule with d of 512 to 32767 can stall
+its lane for good while ``STATUS.idle`` reads 1 (as before the change), which Interface (Source
+rule) now states, and that the bench's ``judge_word`` expects every event after its lane's
+pointer to count, so it would report a false failure, never a false pass, on an event outside
+the source rule with d of 32768 or more. No run sends one.
+
+Checks on the RTL: ``test=quiet_lane`` now opens with the failing input and fails on the old
+ingress (lane 2 took 2 words behind the stalled event, ``LATE`` read 2, the counts of 32790 and
+33000 missing) and passes on the new one in both revisions. ``make bench``: 13 of 13 pass in
+Rev A and in Rev B. ``make model``: the fence and drain model passes (4,708,240 states, 193 s)
+and the new seeded fault fails in 368 states. The synthesized top is new, so the top is built
+again from synthesis (top route record, r33). The partitions' RTL is unchanged.
