@@ -847,7 +847,10 @@ make that trip.
   the west end of each link are fenced into the strip during global placement. The west end
   is the last stage of the settings, start and base links and the first stage of the pointer
   and count links. The retirement link's single stage stays beside the slices, because the
-  tracker registers its output again. Every other cell is kept out of the strip.
+  tracker registers its output again. Every other cell is kept out of the strip. The rows
+  hold the strip's cells at about 40%, but the placer takes 1,951 um^2 of the strip as fixed
+  and reckons it at over 90%, so the top's global placement runs without the pin-density
+  adjustment, which would add 12% and stop it above 100%.
 * The fence is lifted before the first repair, so that the buffers which the repairs and the
   clock tree add in the strip stay there.
 * Every signal net that still has pins facing each other across the front end, level with it,

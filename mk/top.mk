@@ -107,11 +107,15 @@ ECO_SECOND_SETUP_MARGIN := 15
 ECO_SECOND_SDC := constraints/vdi_top_repair.sdc
 eco_inputs_vdi_top += mk/top.mk $(ECO_SECOND_SDC)
 top_eco_second = $(call final_results,vdi_top)2
+# Both rounds run the shared closing repair through flow/vdi_top/closing/eco.tcl, which tries
+# the incremental detailed route again when it stops on a pin with no access point (r33).
+TOP_ECO_SCRIPT := flow/vdi_top/closing/eco.tcl
+eco_inputs_vdi_top += $(TOP_ECO_SCRIPT)
 $(eval command_eco_once = $(value command_eco))
-command_eco = $(if $(filter vdi_top,$(1)),$(command_eco_once) && $(command_eco_second),$(command_eco_once))
+command_eco = $(if $(filter vdi_top,$(1)),$(subst RUN_SCRIPT=flow/common/eco.tcl,RUN_SCRIPT=$(TOP_ECO_SCRIPT),$(command_eco_once)) && $(command_eco_second),$(command_eco_once))
 command_eco_second = rm -rf $(top_eco_second) && mkdir -p $(top_eco_second) && \
   cp $(call final_results,vdi_top)/6_1_fill.sdc $(call final_results,vdi_top)/6_final.sdc && \
-  $(call orfs,vdi_top) FLOW_VARIANT=eco run RUN_SCRIPT=flow/common/eco.tcl RUN_LOG_NAME_STEM=eco_second \
+  $(call orfs,vdi_top) FLOW_VARIANT=eco run RUN_SCRIPT=$(TOP_ECO_SCRIPT) RUN_LOG_NAME_STEM=eco_second \
   ECO_RESULTS_DIR=$(top_eco_second) ECO_SETUP_MARGIN=$(ECO_SECOND_SETUP_MARGIN) FLOW_SDC=$(ECO_SECOND_SDC) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) && \
   rm -rf $(call final_results,vdi_top) && mv $(top_eco_second) $(call final_results,vdi_top) && \

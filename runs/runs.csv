@@ -132,3 +132,6 @@ top_route_r31,vdi_top,whole sign-off run from the clock tree on r30's placement 
 chip_flat_r31,chip,flat timing on r31 (FLAT-TIMING PASS: func SS setup +14.0 and hold +25.9; FF setup +225.4 and hold +14.2; shift passes; 0 slew and 0 capacitance pins),14.0,0.0,14.2,not run,not run,not recorded,not recorded,2026-12-27
 revb_top_b7,vdi_top,Rev B ECO on top_route_r31 with the read-data set chosen to keep the spare reach (whole run with --record: SIGNOFF OPEN on levels; 29 pass; XOR empty with 87521403 shapes; spares reach 24.4 um and share 2.98%),28.7,0.0,12.3,0,0,2674,12261 synthesized,2026-12-27
 top_route_r32t,vdi_top,trial from r31's placement with leaves split for slew only over 50 ps (branch and build folder of its own; not merged): trim estimate 62.0 ps at SS and 54.0 ps at FF; lane 3's lookup registers last at SS; closing repair read setup +25.6 ps and hold +10.7 ps on the routed block,not recorded,not recorded,not recorded,0,not recorded,not recorded,not recorded,2026-12-27
+frontend_route_r17,vdi_frontend,rebuilt from an empty build folder on a new machine with r16's flow (4 threads); whole sign-off run with --record and the bench whose quiet_lane opens with the far-lane input: SIGNOFF PASS; every figure equals r16's,26.5,0.0,15.0,0,0,2583.1,13512 synthesized,2026-12-27
+slice_route_r13,vdi_slice,rebuilt from an empty build folder on a new machine with r12's flow (4 threads); whole sign-off run with --record and the bench whose quiet_lane opens with the far-lane input: SIGNOFF PASS; every figure equals r12's,13.7,0.0,15.0,0,0,4310.0,28248 synthesized,2026-12-27
+top_place_r33a,vdi_top,first placement with the mended ingress (from synthesis): stopped in global placement (GPL-0301: fenced west strip 103.061% with 8527 cells of 1173.6 um^2),not run,not run,not run,not run,not run,not recorded,12980 synthesized,2026-12-27
