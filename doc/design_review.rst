@@ -362,8 +362,9 @@ a check has run, and what it gave, is kept in the run records and not here.
        (``flow/vdi_top/clock_trim.tcl``); on r30's tree it gave 43.7 and
        45.6 ps. On r31 lane 3's lookup registers behind their clock gate
        came 16 ps late at SS, which a trim that only delays early flops
-       cannot mend (60.2 and 54.1 ps; pending list). Aligning the tree at
-       both corners remains the better cure.
+       cannot mend (60.2 and 54.1 ps). r33's tree, on a new placement,
+       reads 49.7 and 49.1 ps after the trim (pending list). Aligning the
+       tree at both corners remains the better cure.
      - ``make clock-tree LEVEL=vdi_top`` at SS and FF
    * - R4-8
      - Found by the top's whole runs of r29 and r30 (sign-off ``clocks``).
@@ -378,6 +379,25 @@ a check has run, and what it gave, is kept in the run records and not here.
        leaf's registers from the split; r31's tree split nine leaves, and
        no leaf's register lies more than 40 um from its driver.
      - the top's whole run (sign-off ``clocks``) on r31
+   * - R5-1
+     - With B at 0, lane 2 marks 0x7FBC and then sends events for 0x8016,
+       0x80E8 and 0x7FC6, 10 to 300 past its marker, as the source rule
+       allows. Its pointer stands 32700 past B, so the first two lie 32768
+       or more past B, and the half-range test dropped them as late:
+       ``LATE`` read 2 and their counts never drained (Rev B also set
+       ``STATUS.late_event``). The fence and drain model carried the same
+       test and did not see it, because it compared drained counts with
+       accepted events only.
+     - serious
+     - Fixed in the RTL, the reference model and the fence and drain model:
+       an event 32768 or more past B that lies 1 to 512 past its own lane's
+       pointer stalls as newer than the window (Interface, Events). The
+       change was checked against every (M - B, tag - B) pair with no
+       mismatch between the ingress and the model, and in a model variant
+       with late words (RTL freeze record).
+     - ``test=quiet_lane`` (fails on the old ingress), model case
+       ``far_lane``, the model's seeded fault ``OWN_WINDOW_STALL``
+       (``make model-faults``), ``top_route_r33``
    * - RB-1
      - Found by the review of the Rev B plan. The Rev B arbiter joins the
        four banks' requests and queue heads into one decision and returns it

@@ -583,8 +583,8 @@ extraction and the SDC's derates, and swaps delay buffers (``clock_delay_*``) ov
 flops from LVT to the RVT twin of the same footprint, which moves no cell and no wire. Each
 swap is the one that most lowers the larger of the two spreads' excess over 44 ps (the 47 ps of
 ``make clock-tree`` less 3 ps); a swap adds 5 to 10 ps at SS and 2 to 3 ps at FF. The trim only
-delays early flops, so it cannot mend a late group: on r31 it left 60.2 ps at SS and 54.1 ps at
-FF (pending list).
+delays early flops, so it cannot mend a late group: on r33 it swapped four buffers and left
+49.7 ps at SS and 49.1 ps at FF (pending list).
 
 Clock routing
 ~~~~~~~~~~~~~

@@ -135,3 +135,7 @@ top_route_r32t,vdi_top,trial from r31's placement with leaves split for slew onl
 frontend_route_r17,vdi_frontend,rebuilt from an empty build folder on a new machine with r16's flow (4 threads); whole sign-off run with --record and the bench whose quiet_lane opens with the far-lane input: SIGNOFF PASS; every figure equals r16's,26.5,0.0,15.0,0,0,2583.1,13512 synthesized,2026-12-27
 slice_route_r13,vdi_slice,rebuilt from an empty build folder on a new machine with r12's flow (4 threads); whole sign-off run with --record and the bench whose quiet_lane opens with the far-lane input: SIGNOFF PASS; every figure equals r12's,13.7,0.0,15.0,0,0,4310.0,28248 synthesized,2026-12-27
 top_place_r33a,vdi_top,first placement with the mended ingress (from synthesis): stopped in global placement (GPL-0301: fenced west strip 103.061% with 8527 cells of 1173.6 um^2),not run,not run,not run,not run,not run,not recorded,12980 synthesized,2026-12-27
+top_route_r33,vdi_top,whole sign-off run (--record) of the top built again from synthesis with the mended ingress and placed without the pin-density adjustment; the first closing repair's route retried once after DRT-1231 (SIGNOFF OPEN: 28 pass; control mutants 13 of 20 in a new draw; clock slew 35.4 ps; port skew 20.4 ps; IR 1.44%; spares 49 sets 2.91% reach 24.4 um; clock-tree spread 49.7 ps SS and 49.1 ps FF),27.2,0.0,7.5,0,0,2745.3,12980 synthesized,2026-12-27
+chip_flat_r33,chip,flat timing on r33 with r13's slice and r17's front end (FLAT-TIMING PASS: func SS setup +14.0 and hold +30.0; FF setup +193.9 and hold +7.5; shift passes; 0 slew and 0 capacitance pins),14.0,0.0,7.5,not run,not run,not recorded,not recorded,2026-12-27
+revb_slice_b4,vdi_slice,Rev B ECO on slice_route_r13 (whole run with --record: SIGNOFF OPEN on mutants 25 of 30; figures equal revb_slice_b3's; XOR empty with 4526957 shapes; spares 2.08% reach 21.2 um),13.9,0.0,15.3,0,0,4310.0,27863 synthesized,2026-12-27
+revb_top_b8,vdi_top,Rev B ECO on top_route_r33 (read-data set 42; whole run with --record: SIGNOFF FAIL on control mutants 13 of 20 in a new draw and open on levels; 28 pass; XOR empty with 87577171 shapes; spares reach 24.9 um and share 2.85%),27.2,0.0,7.5,0,0,2745.3,12751 synthesized,2026-12-27

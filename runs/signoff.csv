@@ -43,31 +43,31 @@ vdi_slice_revb,timed_endpoints,12644
 vdi_slice_revb,wire_length_um,188329
 vdi_top,bench_events_per_cycle,3.9378
 vdi_top,bench_lane_words_per_cycle,4
-vdi_top,cell_area_um2,2673.99
+vdi_top,cell_area_um2,2745.33
 vdi_top,core_area_um2,61022
 vdi_top,die_area_um2,62096
 vdi_top,excepted_endpoints,328
 vdi_top,exceptions,14
-vdi_top,hold_slack_ns,0.012194
+vdi_top,hold_slack_ns,0.007518
 vdi_top,max_delays_ns,0.943
 vdi_top,period_ns,0.943
-vdi_top,power_mw,197.058
-vdi_top,setup_slack_ns,0.028657
-vdi_top,synth_cells,12173
-vdi_top,timed_endpoints,11000
-vdi_top,wire_length_um,298710
+vdi_top,power_mw,196.972
+vdi_top,setup_slack_ns,0.027151
+vdi_top,synth_cells,12980
+vdi_top,timed_endpoints,10996
+vdi_top,wire_length_um,296329
 vdi_top_revb,bench_events_per_cycle,3.9377
 vdi_top_revb,bench_lane_words_per_cycle,4
-vdi_top_revb,cell_area_um2,2673.99
+vdi_top_revb,cell_area_um2,2745.33
 vdi_top_revb,core_area_um2,61022
 vdi_top_revb,die_area_um2,62096
 vdi_top_revb,excepted_endpoints,328
 vdi_top_revb,exceptions,14
-vdi_top_revb,hold_slack_ns,0.012294
+vdi_top_revb,hold_slack_ns,0.007518
 vdi_top_revb,max_delays_ns,0.943
 vdi_top_revb,period_ns,0.943
-vdi_top_revb,power_mw,197.069
-vdi_top_revb,setup_slack_ns,0.028657
-vdi_top_revb,synth_cells,12261
-vdi_top_revb,timed_endpoints,11002
-vdi_top_revb,wire_length_um,298985
+vdi_top_revb,power_mw,196.983
+vdi_top_revb,setup_slack_ns,0.027151
+vdi_top_revb,synth_cells,12751
+vdi_top_revb,timed_endpoints,10998
+vdi_top_revb,wire_length_um,296707

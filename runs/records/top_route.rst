@@ -626,3 +626,94 @@ at SS and 54.0 ps at FF (its own estimate; the trial was not measured further). 
 is therefore the lookup gate's, whose placement in the gate stage was not traced, and not the
 split's. The top's clock tree stays open on the project's spread bar (pending list); sign-off's
 clock checks pass on r31.
+
+r33: the mended ingress, from synthesis
+---------------------------------------
+
+The ingress's late rule changed (RTL freeze record, "Late rule for a lane far ahead of B"), so
+the top was built again from synthesis, on a new machine and from an empty build folder. The
+partitions were built again from the same commits with their own flows; their whole runs
+(``slice_route_r13``, ``frontend_route_r17``) gave SIGNOFF PASS with every figure equal to r12's
+and r16's, so the top sits on the same partition layouts as r31.
+
+The top's synthesis grew from 12,173 to 12,980 cells. Three of the four ingress units gained
+about 200 cells each (lane 0 none) and the tracker 182, with unchanged RTL of its own. The
+first placement (``top_place_r33a``) stopped in global placement::
+
+   [INFO FLW-0970] West strip fence holds 8527 cells, 1173.6 um^2.
+   [INFO GPL-0017] Fixed instances area:         1951.154 um^2
+   [INFO GPL-0018] Movable instances area:       1315.402 um^2
+   [INFO GPL-0019] Utilization:                   103.061 %
+   [ERROR GPL-0301] Utilization 103.061 % exceeds 100%.
+
+The strip's rows hold its cells at about 40% (top nets record), but the placer takes 1,951 um^2
+of its 3,227 um^2 box as fixed, and its pin-density adjustment adds 12% to the strip's cells.
+The top now places without that adjustment (``GLOBAL_PLACEMENT_ARGS``), and the strip read
+91.95%. Global routing had no overflow, and the repair after it left setup +21.2 ps and hold
++14.8 ps with no slew or capacitance miss. Detailed routing ended with no marker.
+
+The first closing repair (31 cells) stopped in its incremental detailed route::
+
+   [ERROR DRT-1231] Pin g_lane\[0\].u_ingress/marker_pointer\[15\]$_SDFFE_PN1P_/SI does not have access point
+
+The flop was untouched, 6 um from the nearest changed cell, and ``pin_access`` had found an
+access point for that pin (a database written just before the route shows one preferred point
+on each of its pins). The top's closing repair now runs through ``flow/vdi_top/closing/eco.tcl``,
+which tries the route again after DRT-1231 with the named cell's nets and its neighbours' (57
+nets) routed afresh, and at a last try with every signal net routed afresh. The second try
+finished, but with 28 markers left (shorts and spacing of M3 wires to the supply straps at
+x 12.4 um, on clock nets of lane 0 that the 57 included). The second closing repair (7 cells,
+98 nets) routed with those markers in its regions and ended with none, and sign-off's routing
+and DRC checks pass on the result. Clock nets should stay out of the retry's set; that change
+was not made in this round, because it would have started the closing repair again.
+
+The clock trim swapped four delay buffers of the south gap's chain:
+
+.. code-block:: text
+
+   [INFO FLW-0985] Clock trim: 4 delay buffers swapped to RVT (clock_delay_south_gap_14,
+   clock_delay_south_gap_9, clock_delay_south_gap_8, clock_delay_south_gap_13); spread at SS
+   53.9 to 49.7 ps, at FF 59.6 to 49.3 ps (estimate), window 44.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r31
+     - r33
+   * - Setup at SS (sign-off)
+     - +28.7 ps
+     - +27.2 ps
+   * - Hold (worst corner, sign-off)
+     - +12.2 ps
+     - +7.5 ps at FF
+   * - Clock slew, port skew
+     - 38.9, 21.1 ps
+     - 35.4, 20.4 ps
+   * - IR drop
+     - 1.44%
+     - 1.44%
+   * - Flop spread, ``make clock-tree`` (bar 47 ps)
+     - 60.2 ps SS, 54.1 ps FF
+     - 49.7 ps SS, 49.1 ps FF
+   * - Spares (``make check-spares``)
+     - 50 sets, 3.04%, reach 23.8 um
+     - 49 sets, 2.91%, reach 24.4 um
+   * - Control mutants (bar 14 of 20)
+     - 13
+     - 13, new draw
+   * - Flat timing (``chip_flat``)
+     - SS setup +14.0, FF hold +14.2 ps
+     - SS setup +14.0, FF hold +7.5 ps
+
+The whole run ``top_route_r33`` (``--record``) ends SIGNOFF OPEN with 28 checks passed and
+only the control mutants open. At SS the latest flop is lane 0's late strobe in the west zone
+and the earliest a settings-link stage, at FF the earliest a spare flop and the latest a
+result-buffer word. The trim only delays early flops, so it found no further swap.
+
+Rev B on r33 (``revb_top_b8``): the patch picked spare set 42 for ``read_data[2]`` (26.4 um
+from the flop), the nearest set whose use keeps the reach (24.9 um). Its whole run passes 28
+checks (setup +27.2 ps, hold +7.5 ps, equivalence, frozen, DRC, LVS, IR) and fails the control
+mutants, 13 of 20 in the new draw (14 of 20 on r31), among them a Rev B arbiter mutant on
+u_slice2 that a test of the aging rule on that slice should catch. The layout XOR below M1 is
+empty (87,577,171 shapes).

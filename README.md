@@ -9,82 +9,82 @@ every lane has marked a position's dwell complete, the position's eight
 block is built in ASAP7 at 1.06 GHz in three levels: the top (`vdi_top`),
 one front end (`vdi_frontend`, four 256 x 64 SRAMs) and four accumulator
 slices placed from one master (`vdi_slice`, four 128 x 64 register files
-each), 123,215 placed cells in all.
+each), 123,948 placed cells in all (r33).
 
 ![Finished top level](doc/images/vdi_top_route.png)
 
-The picture is the finished top of `top_route_r31`: the front end at the
+The picture is the finished top of `top_route_r33`: the front end at the
 west, the keep-out over the sensor's supply TSVs at the west end of the
 middle band with its two empty lanes, the slices north and south of the
 band, and the obstructions that close the die's margins beside the slices.
 
 **Status: not signed off.** Release 1.0 is recorded at commit `e50446d`
-(`runs/records/release.rst`). Since then every level has been built again
-from an empty build folder (r27, r28: partitions with a 20 fF budget on
-every output; top with repeaters on the long nets at the partitions, the
-kit's slew limit on the views' pins, a repair on the final global route and
-a second closing repair). The top was then built again from its placement
-(r29 to r31): the die's margins beside the slices are closed to signal
-wires, the top has its own spare stage, whose sets reach the narrow
-channels and keep the sets for Rev B out of the cover, the clock leaf split
-no longer passes over leaves with a dummy load or a clock gate, and a clock
-trim after the closing repair swaps delay buffers of outlying zones to RVT.
-The top's figures below are r31's (commit `dc2f5ed`), the partitions'
-r27's; the release record keeps Release 1.0's. CI passed in 484 s on commit
-`ad109a2`, which holds r31's flow. The hand-off views of both revisions
-(`make handoff`, `make handoff-revb`) were built from r31's databases, and
-the project's own checks (`make checks`, `check-floorplan-vdi_top`,
-`check-spares-bad`, `clock-tree-bad`) were run on them.
+(`runs/records/release.rst`). The ingress's late rule has since been
+mended: an event 32768 or more past B that lies 1 to 512 past its own
+lane's pointer now stalls as newer than the window instead of being dropped
+as late (Interface, Events). Every level was then built again from an empty
+build folder, the top from synthesis (r33). The partitions' flows and RTL are
+unchanged, and their whole runs repeat r12's and r16's figures exactly. The
+top places without the placer's pin-density adjustment, and its closing
+repair tries its incremental detailed route again when it stops on a pin
+with no access point (top route record, r33). The hand-off views of both
+revisions (`make handoff`, `make handoff-revb`) and the project's own checks
+(`make checks`, `check-floorplan`, `check-bad`, `check-floorplan-bad`,
+`check-spares-bad`, `clock-tree-bad`) were run on r33. CI passed in 470 s on
+commit `8f0508a`, which holds the mended RTL and bench; later commits change
+the top's closing-repair script, documents, records and pending rows.
 
 - Rev A: both partitions are signed off (`signoff run` whole with
-  `--record`: SIGNOFF PASS, slice `slice_route_r12`, front end
-  `frontend_route_r16`). The top (`top_route_r31`) ends SIGNOFF OPEN: 28
-  checks pass, among them setup (+28.7 ps), hold (+12.2 ps), electrical,
-  clocks (clock slew 38.9 ps at TT, port skew 21.1 ps), IR drop (1.44%),
-  DRC, LVS, routing and levels, and the control mutants are caught 13 of 20
-  against a bar of 14. None of the seven survivors can be shown at the ports
-  by a legal input (top mutants record). Its whole run wrote r31's figures
-  to `runs/signoff.csv` with `--record`; that run is not a sign-off.
+  `--record`: SIGNOFF PASS, slice `slice_route_r13`, front end
+  `frontend_route_r17`). The top (`top_route_r33`) ends SIGNOFF OPEN: 28
+  checks pass, among them setup (+27.2 ps), hold (+7.5 ps at FF),
+  electrical, clocks (clock slew 35.4 ps, port skew 20.4 ps), IR drop
+  (1.44%), DRC, LVS, routing and levels, and the control mutants are caught
+  13 of 20 against a bar of 14, in a new draw whose survivors were not
+  analysed one by one. Its whole run wrote r33's figures to
+  `runs/signoff.csv` with `--record`; that run is not a sign-off.
 - Rev B: the bench, the Rev B bench and the model pass on Rev B's RTL. Both
   changed levels are built by the metal-only ECO on Rev A's finished
-  databases (the slice's of r27, the top's of r31), keep every cell in
+  databases (the slice's of r13, the top's of r33), keep every cell in
   place and give an empty XOR below M1. Rev B's slice passes every check of
   its whole run but the mutants over all modules (25 of 30 against 26, five
   survivors in queue entries that no input meets): setup +13.9 ps, hold
-  +15.3 ps, frozen, equivalence, DRC and LVS (`revb_slice_b3`). Rev B's top
-  (`revb_top_b7`, on r31,
-  with `--record`) passes 29 checks of its own, mutants included (90% and 70%,
-  14 of 20): setup +28.7 ps, hold +12.3 ps, clocks, equivalence, frozen, DRC,
-  LVS, IR 1.44%, an empty XOR under M1 (87,521,403 shapes) and a spare reach
-  of 24.4 um. It is open only on its levels check, which follows the slice.
-  Rev B is not signed off.
-- The project's own scripts: flat timing on r31 (setup +14.0 ps at SS,
-  hold +14.2 ps at FF, no pin over the kit's slew or capacitance limits),
+  +15.3 ps, frozen, equivalence, DRC and LVS (`revb_slice_b4`). Rev B's top
+  (`revb_top_b8`, on r33, with `--record`) passes 28 checks (setup +27.2 ps,
+  hold +7.5 ps, clocks, equivalence, frozen, DRC, LVS, IR 1.44%, an empty
+  XOR under M1 of 87,577,171 shapes, spare reach 24.9 um). Its whole run
+  ended SIGNOFF FAIL on the control mutants (13 of 20 in the new draw, 14
+  on r31), which now stand in the pending list, and it is open on its
+  levels check, which follows the slice. Rev B is not signed off.
+- The project's own scripts: flat timing on r33 (setup +14.0 ps at SS,
+  hold +7.5 ps at FF, no pin over the kit's slew or capacitance limits),
   scan, four-state reset, latency, SLVT, floorplan and the XOR pass. The
-  top's spare check passes its reach on both revisions (23.8 and 24.4 um)
-  and fails its share (3.04% and 2.98% against 2.5%). The top's clock-tree
-  measurement fails: its flops spread over 60.2 ps at SS and 54.1 ps at FF
+  top's spare check passes its reach on both revisions (24.4 and 24.9 um)
+  and fails its share (2.91% and 2.85% against 2.5%). The top's clock-tree
+  measurement fails: its flops spread over 49.7 ps at SS and 49.1 ps at FF
   against the project's 47 ps.
 
 Every open item stands in `signoff/pending` with its figure, cause and
 attempts. The RTL was frozen at commit `7863861` and changed after it for
-four findings, each with its reason (`runs/records/rtl_freeze.rst`).
+five findings, each with its reason (`runs/records/rtl_freeze.rst`).
 
 ## Open items
 
-- Top control mutants: 13 of 20 against 14. Three survivors sit in
-  coalescing logic of queue entries that no input can meet, one in a fence
-  compare whose two slots are the same slot, one in a reset of a strobe that
-  no one reads during the reset, and two change only timing that the
-  interface leaves free.
+- Top control mutants: 13 of 20 against 14 (r33, a new draw). Its seven
+  survivors lie in merge-queue coalescing, a queue entry's open flag, a
+  bank's drain-slot load, a slice's drain-valid reset and the tracker's
+  epoch test. In the earlier draw the survivors in the same logic could not
+  be shown at the ports by a legal input; this draw's were not analysed.
+- Rev B's top control mutants: 13 of 20 against 14. One survivor is in Rev
+  B's own arbiter on `u_slice2` and should fall to a test of the aging rule
+  on that slice, which was not written in this round.
 - Top spare cells: the reach passes on both revisions, but the share is
-  3.04% (Rev B 2.98%) against 1.8% to 2.5%. On this floorplan the reach
+  2.91% (Rev B 2.85%) against 1.8% to 2.5%. On this floorplan the reach
   needs about 45 sets where 2.5% allows 41 (Specification, "The top's
   sets").
-- Top clock tree: the flops spread over 60.2 ps at SS and 54.1 ps at FF
-  (r31) against the project's 47 ps. Lane 3's lookup registers behind their
-  clock gate come 16 ps late at SS, and the zones of spare flops in the gaps
-  come early at FF. Sign-off's own clock checks (clock slew, port skew)
+- Top clock tree: the flops spread over 49.7 ps at SS and 49.1 ps at FF
+  (r33) against the project's 47 ps. The trim only delays early flops and
+  found no further swap. Sign-off's own clock checks (clock slew, port skew)
   pass. r28 passed this bar (43.0 and 46.1 ps).
 - Rev B's slice: mutants over all modules 25 of 30 against 26 (the same
   unreachable queue entries), which also fails Rev B's top's levels check.
@@ -100,23 +100,23 @@ estimates.
 |---|---|---|---|---|
 | Throughput, sustained workload | 4 events a cycle | 4.0000 lane words, 3.9378 events a cycle | 4.0000 lane words, 3.9377 events a cycle | bench `test=workload` (`make bench`, `make revb-bench`) |
 | Event latency, no contention | at most 14 cycles | 12 cycles | unchanged (Rev B moves only drains) | `make check-latency` |
-| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.7 ps, front end +26.5 ps, top +28.7 ps; flat +14.0 ps | slice +13.9 ps, top +28.7 ps | `slice_route_r12`, `frontend_route_r16`, `top_route_r31`, `chip_flat_r31`; Rev B whole runs (`revb_slice_b3`, `revb_top_b7`) |
-| Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat on r31: 0 pins over at SS and FF (worst slack +21.3 ps at SS), 0 capacitance misses | each changed level's own run passes; flat run not made on Rev B | `make flat-timing` on r31 (`chip_flat_r31`) |
-| Hold at FF and SS | no violation | slice +15.0 ps, front end +15.0 ps, top +12.2 ps at FF; flat +14.2 ps at FF | slice +15.3 ps, top +12.3 ps at FF | as above |
-| Clock slew (60 ps) and port skew (47 ps) | met | slice 22.9 and 16.4 ps, front end 36.6 and 45.9 ps, top: sign-off `clocks` passes; top flops spread 60.2 ps at SS and 54.1 ps at FF against the project's 47 ps (fails) | slice and top pass (sign-off `clocks`) | as above, `make clock-tree LEVEL=vdi_top` on r31 |
+| Setup at SS, 5% OCV, 28 ps uncertainty | 0.943 ns | slice +13.7 ps, front end +26.5 ps, top +27.2 ps; flat +14.0 ps | slice +13.9 ps, top +27.2 ps | `slice_route_r13`, `frontend_route_r17`, `top_route_r33`, `chip_flat_r33`; Rev B whole runs (`revb_slice_b4`, `revb_top_b8`) |
+| Slew at every pin of the whole chip | the kit's 320 ps | each level's own run passes; flat on r33: 0 pins over at SS and FF (worst slack +6.2 ps at SS), 0 capacitance misses | each changed level's own run passes; flat run not made on Rev B | `make flat-timing` on r33 (`chip_flat_r33`) |
+| Hold at FF and SS | no violation | slice +15.0 ps, front end +15.0 ps, top +7.5 ps at FF; flat +7.5 ps at FF | slice +15.3 ps, top +7.5 ps at FF | as above |
+| Clock slew (60 ps) and port skew (47 ps) | met | slice 22.9 and 16.4 ps, front end 36.6 and 45.9 ps, top 35.4 and 20.4 ps (sign-off `clocks` passes); top flops spread 49.7 ps at SS and 49.1 ps at FF against the project's 47 ps (fails) | slice and top pass (sign-off `clocks`) | as above, `make clock-tree LEVEL=vdi_top` on r33 |
 | SLVT share | at most 32% of cells | 0% at every level | 0% (no cell changes) | `make check-slvt` |
-| Utilization of the free core area | slice 54%, front end 47% | not measured on r12 and r16 (r11 and r15: placed 55.0% and 49.5%, finished 62.0% and 59.7%); sign-off reads 69.9% and 75.9% of the core finished | unchanged | `slice_route_r11`, `frontend_route_r15`; `slice_route_r12`, `frontend_route_r16` |
+| Utilization of the free core area | slice 54%, front end 47% | not measured on r12 and r16 or their rebuilds (r11 and r15: placed 55.0% and 49.5%, finished 62.0% and 59.7%); sign-off reads 69.9% and 75.9% of the core finished | unchanged | `slice_route_r11`, `frontend_route_r15`; `slice_route_r13`, `frontend_route_r17` |
 | Partition channels | at most 12 um | 8 um east of the front end, 11.6 um gaps | unchanged | `make check-floorplan` |
 | Outline (locked goal) | slice 8,000, front end 7,500, top 63,000 um2 | 7,991, 7,383.8 and 62,096 um2 | unchanged (frozen) | sign-off `goals` |
 | Routing layers | partitions M1-M6, top M1-M7, supply M8-M9 | no router marker and no open net at any level | no router marker at either level | sign-off `routing` |
-| Static IR drop | 0.75% per partition, 2.25% top (3% shared) | slice 0.70%, front end 0.40%, top 1.44% (r31) | slice and top pass (top 1.44%) | sign-off `ir` |
+| Static IR drop | 0.75% per partition, 2.25% top (3% shared) | slice 0.70%, front end 0.40%, top 1.44% (r33) | slice and top pass (top 1.44%) | sign-off `ir` |
 | DRC and LVS | the kit's deck | pass at every level | slice and top pass | sign-off `drc`, `lvs` |
-| Metal-only change | XOR empty below M1 | | slice and top: no difference under M1 (4,526,957 and 87,521,403 shapes) | `make revb-xor` |
-| Spare cells | about 2%, a full set within 25 um | slice 2.18% (14.2 um), front end 2.20% (16.4 um), top 3.04% (fails) and 23.8 um | slice: 39 spares used, 2.08% left, reach 21.2 um (passes); top: 16 used, 2.98% left (fails), reach 24.4 um | `make check-spares` |
-| Scan | every flop on a chain, each domain its own | 7 chains; slice 2,937, front end 2,758, top 2,216 and 83 flops | unchanged | `make check-scan`, `make check-spares` |
-| Mutants | 85% of 30, 70% of 20 in control | slice 86.7% and 90%; front end 86.7% and 100%; top 93.3% and 65% (13 of 20, r31) | slice 83.3% (25 of 30, bar 26) and 80%; top 90% and 70% (14 of 20, `revb_top_b7`) | sign-off `mutants` |
-| Cells, first synthesis | slice 19,000, front end 18,000, top 10,000 (estimates) | slice 24,862 at the first synthesis, 28,248 in r12 (all 16 queue entries in use; partition load record), front end 14,492 (13,512 in r16), top 8,783 (12,173 with the ring buffer and its scan) | unchanged | `slice_synth_d16`, `frontend_synth_r1`, `slice_route_r12`, `frontend_route_r16`, `top_route_r27` |
-| Sign-off | SIGNOFF PASS at every level | slice PASS, front end PASS, top OPEN (control mutants; `top_route_r31`) | not signed off: slice fails mutants; top OPEN on levels only (29 pass, `revb_top_b7`) | sign-off whole runs |
+| Metal-only change | XOR empty below M1 | | slice and top: no difference under M1 (4,526,957 and 87,577,171 shapes) | `make revb-xor` |
+| Spare cells | about 2%, a full set within 25 um | slice 2.18% (14.2 um), front end 2.20% (16.4 um), top 2.91% (fails) and 24.4 um | slice: 39 spares used, 2.08% left, reach 21.2 um (passes); top: 16 used, 2.85% left (fails), reach 24.9 um | `make check-spares` |
+| Scan | every flop on a chain, each domain its own | 7 chains; slice 2,937, front end 2,758, top 2,224 and 83 flops | unchanged | `make check-scan`, `make check-spares` |
+| Mutants | 85% of 30, 70% of 20 in control | slice 86.7% and 90%; front end 86.7% and 100%; top 93.3% and 65% (13 of 20, r33) | slice 83.3% (25 of 30, bar 26) and 80%; top 90% and 65% (13 of 20, `revb_top_b8`) | sign-off `mutants` |
+| Cells, first synthesis | slice 19,000, front end 18,000, top 10,000 (estimates) | slice 24,862 at the first synthesis, 28,248 in r12 and r13 (all 16 queue entries in use; partition load record), front end 14,492 (13,512 in r16 and r17), top 8,783 (12,980 in r33 with the ring buffer, its scan and the mended ingress) | unchanged | `slice_synth_d16`, `frontend_synth_r1`, `slice_route_r13`, `frontend_route_r17`, `top_route_r33` |
+| Sign-off | SIGNOFF PASS at every level | slice PASS, front end PASS, top OPEN (control mutants; `top_route_r33`) | not signed off: slice open on mutants; top FAIL on control mutants (now pending) and open on levels (28 pass, `revb_top_b8`) | sign-off whole runs |
 
 The cell counts are the specification's estimates, not bars. The slice is
 over its estimate at the smallest merge-queue depth that the specification
@@ -157,8 +157,8 @@ revb-xor-bad`). The first trial on the slice (`revb_slice_t1`) missed setup
 by 207.7 ps with the decision made in the middle of the slice. The registered
 decision (review rows RB-1 and RB-4) brought a trial to -0.7 ps
 (`revb_slice_t4`), and the ECO's pin swaps to +1.2 ps on r11; on r27's
-slice (`slice_route_r12`) the same ECO reads +13.9 ps in its whole run
-(`revb_slice_b3`). The top's late-event bit needed its read-data gates beside
+slice (`slice_route_r12`, rebuilt as `slice_route_r13`) the same ECO reads
++13.9 ps in its whole run (`revb_slice_b3`, `revb_slice_b4`). The top's late-event bit needed its read-data gates beside
 `read_data[2]` and two spare buffers on the wires to them (Rev B build
 record).
 
