@@ -717,3 +717,6 @@ checks (setup +27.2 ps, hold +7.5 ps, equivalence, frozen, DRC, LVS, IR) and fai
 mutants, 13 of 20 in the new draw (14 of 20 on r31), among them a Rev B arbiter mutant on
 u_slice2 that a test of the aging rule on that slice should catch. The layout XOR below M1 is
 empty (87,577,171 shapes).
+With that miss written into the pending list, a run of the mutants and levels checks alone
+(``signoff run signoff/vdi_top_revb.toml --only mutants,levels``) read the same 13 of 20 and
+both checks as open. The aging test on ``u_slice2`` was not written in this round.

@@ -30,9 +30,9 @@ repair tries its incremental detailed route again when it stops on a pin
 with no access point (top route record, r33). The hand-off views of both
 revisions (`make handoff`, `make handoff-revb`) and the project's own checks
 (`make checks`, `check-floorplan`, `check-bad`, `check-floorplan-bad`,
-`check-spares-bad`, `clock-tree-bad`) were run on r33. CI passed in 470 s on
-commit `8f0508a`, which holds the mended RTL and bench; later commits change
-the top's closing-repair script, documents, records and pending rows.
+`check-spares-bad`, `clock-tree-bad`) were run on r33. CI passed in 414 s on
+commit `4433e41` (fresh clone, empty HOME); later commits change documents
+and records only.
 
 - Rev A: both partitions are signed off (`signoff run` whole with
   `--record`: SIGNOFF PASS, slice `slice_route_r13`, front end
@@ -54,8 +54,9 @@ the top's closing-repair script, documents, records and pending rows.
   hold +7.5 ps, clocks, equivalence, frozen, DRC, LVS, IR 1.44%, an empty
   XOR under M1 of 87,577,171 shapes, spare reach 24.9 um). Its whole run
   ended SIGNOFF FAIL on the control mutants (13 of 20 in the new draw, 14
-  on r31), which now stand in the pending list, and it is open on its
-  levels check, which follows the slice. Rev B is not signed off.
+  on r31). They now stand in the pending list, and a run of its mutants and
+  levels checks alone (`--only mutants,levels`) reads both as open. Its
+  levels check follows the slice. Rev B is not signed off.
 - The project's own scripts: flat timing on r33 (setup +14.0 ps at SS,
   hold +7.5 ps at FF, no pin over the kit's slew or capacitance limits),
   scan, four-state reset, latency, SLVT, floorplan and the XOR pass. The
@@ -141,7 +142,7 @@ while the drain waits, and the slice decides the drain in the first cycle
 with no increment waiting, or after six cycles lost, so that the drain reads
 by the eighth cycle after every bank has passed its fence (Interface,
 Accumulation rules). `STATUS[2]` becomes a sticky late-event bit, cleared by writing one.
-The bench runs on the copy with `+revb` (`make revb-bench`, 13 of 13 pass),
+The bench runs on the copy with `+revb` (`make revb-bench`, 13 of 13 pass on r33's RTL),
 and a Rev B bench of its own checks the aging and the late-event bit (`make
 revb-tb`: the delay rises to 6 and stays there, a quiet drain takes 24 cycles
 against Rev A's 23; `make revb-tb-reva` requires both runs to fail on Rev A).
