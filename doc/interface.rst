@@ -309,8 +309,8 @@ Reset         Minimum length             Clears
                                          its staging register and the
                                          register port handshake
 ``reg_rst_n`` 4 cycles of ``reg_clk``    the register port handshake
-              and 4 of ``clk``, whichever
-              is longer
+              and 4 of ``clk``,
+              whichever is longer
 ============= ========================== ==============================
 
 A core reset alone:

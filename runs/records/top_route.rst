@@ -430,7 +430,7 @@ outputs again at that load. The top stays at r18, whose flow is the committed on
 flow of r21 to r26 is in the commit before the one that restores r18's.
 
 r27: the partitions' output load, limits at the views' pins, repair on the final global route
---------------------------------------------------------------------------------------------
+---------------------------------------------------------------------------------------------
 
 Every level was built again in an empty build folder. The partitions were built with 20 fF on
 every output (partition load record): ``slice_route_r12`` and ``frontend_route_r16``, both
@@ -505,7 +505,7 @@ view was written to leave them out, and where the rest comes from, was not trace
 (``make flat-timing``) stays the only check that reads it.
 
 r28: the second closing repair times the paths into the partitions with the views' gap
-------------------------------------------------------------------------------------
+--------------------------------------------------------------------------------------
 
 r27's flat miss showed that the slice's view reads a path into it 44 ps better than flat
 timing. The second closing repair of r28 (``mk/top.mk``) reads ``constraints/vdi_top_repair.sdc``,
