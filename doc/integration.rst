@@ -64,9 +64,10 @@ aggregator must hold its word until it is taken.
 
 The aggregator must keep these rules (Interface, Lane words):
 
-* Each lane keeps its events within 512 positions of its own oldest unmarked
-  position. A lane can then wait for closed positions to drain, but the
-  window cannot deadlock under this rule.
+* Each lane sends no event more than 512 positions past its own marker
+  pointer (Interface, Source rule). An event at or before its pointer is
+  late: it is dropped and counted. A lane can then wait for
+  closed positions to drain, but the window cannot deadlock under this rule.
 * Markers on a lane are cumulative and in tag order. A quiet lane must still
   send markers, because a position closes only once every lane has marked
   it.

@@ -113,15 +113,16 @@ A word is judged in the cycle after the lane takes it, so when a word stalls
 the lane, at most one more word is already taken behind it. A lane whose
 lookup to the front end is held also holds its markers and dropped words.
 
-Each source must keep its events within 512 positions of its own oldest
-unmarked position, that is with a from 1 to 512. Under that rule the lane
-furthest behind can still stall, when closed positions wait to drain (at the
-rate of Results, or while the sink holds off) and B lags its pointer. It
-waits only until those closed positions have drained, because B then reaches
-its pointer + 1 and every one of its events lies within the window. The
-window therefore cannot deadlock.
+Each source must never send an event with a from 513 to 32768, that is more
+than 512 past its own pointer. An event at or before the pointer (a of 0 or
+above 32768) is late (Events, rule 2): it is dropped and counted. Under this
+rule the lane furthest behind can still stall, when closed positions wait to
+drain (at the rate of Results, or while the sink holds off) and B lags its
+pointer. It waits only until those closed positions have drained, because B
+then reaches its pointer + 1 and every event that it may send lies within the
+window or is late. The window therefore cannot deadlock.
 
-An event outside the source rule has no defined outcome. With d of 512 to
+An event with a from 513 to 32768 has no defined outcome. With d of 512 to
 32767 it can stall its lane for good, and ``STATUS.idle`` can read 1 while
 the lane holds it. With d of 32768 or more it is dropped as late.
 

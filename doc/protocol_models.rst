@@ -111,8 +111,8 @@ enabled rule.
        rest with every closed position drained, and no state without an
        enabled rule
 
-Sources keep the source rule: a lane offers events only within the window
-of its own oldest unmarked position, and markers that advance its pointer by
+Sources keep the source rule and send no late event: a lane offers events
+only 1 to 512 past its own pointer, and markers that advance its pointer by
 1 to 3 (a skip of up to 3 is the skipping marker on a quiet lane). The host
 writes START, with any tag, only while the block is idle and the drain
 controller is free, and offers no lane word until the write is confirmed.
