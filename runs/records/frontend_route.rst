@@ -233,7 +233,7 @@ stages. The copy leaves out the gate balancing behind ``GATE_BALANCE_PS``, which
 never set. The slice keeps the shared script.
 
 Trials at the clock tree and global routing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every trial started from the r14 placement (``base/3_place.odb``) and ran the ORFS stages
 ``do-cts do-grt`` in ``build/h_fesetup``, except the last column, which took the two-stage

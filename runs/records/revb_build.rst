@@ -101,20 +101,20 @@ the top's on sets 0 and 1 beside ``u_regs`` and set 3 beside ``read_data[2]`` (1
 The Rev B lint (``make revb-rtl``) now waives Verilator's PROCASSINIT, which flags the merge
 queue's simulation-only reset flag of the corrected assertion (RTL freeze record).
 
-=================================== ======================== ========================
-Figure                              Slice (``revb_slice_b3``) Top (``revb_top_b5``)
-=================================== ======================== ========================
-Whole run                           OPEN: 28 pass, mutants   OPEN: 29 pass, levels
-Setup func SS                       +13.9 ps                 +28.3 ps
-Hold                                +15.3 ps                 +12.9 ps (FF)
-Mutants, all / control              25 / 16 of 30 / 20       27 / 14 of 30 / 20
-Frozen (placement, base layers,     0 changes                0 changes
+=================================== ========================== ========================
+Figure                              Slice (``revb_slice_b3``)  Top (``revb_top_b5``)
+=================================== ========================== ========================
+Whole run                           OPEN: 28 pass, mutants     OPEN: 29 pass, levels
+Setup func SS                       +13.9 ps                   +28.3 ps
+Hold                                +15.3 ps                   +12.9 ps (FF)
+Mutants, all / control              25 / 16 of 30 / 20         27 / 14 of 30 / 20
+Frozen (placement, base layers,     0 changes                  0 changes
 pins, ports, outline)
-XOR under M1 (``make revb-xor``)    no difference,           no difference,
-                                    4,526,957 shapes         87,485,011 shapes
-Spares (``make check-spares``)      2.08% left, reach        2.64% left, reach
-                                    21.2 um (passes)         82.4 um (fails)
-=================================== ======================== ========================
+XOR under M1 (``make revb-xor``)    no difference,             no difference,
+                                    4,526,957 shapes           87,485,011 shapes
+Spares (``make check-spares``)      2.08% left, reach          2.64% left, reach
+                                    21.2 um (passes)           82.4 um (fails)
+=================================== ========================== ========================
 
 The slice's five surviving mutants are the same five as on r11 (12, 20, 21, 25, 31). The top's
 spare reach fails at the same repair buffer as Rev A's top (``wire6299`` in the gap between the
