@@ -1668,18 +1668,20 @@ requires both of its runs to fail on Rev A's RTL.
    * - Run
      - What it checks
    * - ``test=aging``
-     - drain latency against the length of an increment hot spot in the drained slice
+     - drain latency against the length of an increment hot spot, in each of the four slices
    * - ``test=late_event``
      - ``STATUS.late_event`` set by a late drop, kept by a write of 0, cleared by a write
        of 1, a drop at each cycle around a clearing write, and the core reset
 
 In ``test=aging`` each trial closes position S while lane 0 sends one event a cycle to
 position S + 4, which lies in the same bank of the same slice at the next slot. The hot spot
-pauses for six cycles after the closing marker and then lasts one cycle longer in each of 26
-trials. The trials whose hot spot ends before the drain is ready give the shortest latency
-from the marker to the first result beat. Counting from the last of them, a hot spot that
-covers n cycles of the drain's wait must delay the first beat by n cycles up to 6, and by 6
-for every longer hot spot. Hot spots of 7, 8 and 9 cycles must be among the trials and must
+pauses for six cycles after the closing marker and then lasts 0 to 25 cycles. Each slice has
+its own arbiter, so every length is tried in all four slices: a trial then closes S + 1 to
+S + 4, and the next trial starts at S + 5, in the next slice (104 trials). Each slice is judged
+on its own trials. Those whose hot spot ends before the drain is ready give the shortest
+latency from the marker to the first result beat. Counting from the last of them, a hot spot
+that covers n cycles of the drain's wait must delay the first beat by n cycles up to 6, and by
+6 for every longer hot spot. Hot spots of 7, 8 and 9 cycles must be among the trials and must
 give the same latency.
 
 Relative delays cannot show the cycle that the decision costs a drain on quiet banks. The run
@@ -1710,6 +1712,10 @@ so it must be measured again if Rev A's drain path ever changes.
      - 24
      - 7
      - fails
+
+Every slice gave the same figures on both revisions. The two variants with the decision at a
+count of 5 or 7 were scratch copies of the patched RTL, run with the earlier form of the run
+that tried every length in one slice only; they were not run again with the four slices.
 
 The main bench runs on the patched copy with ``+revb`` (``make revb-bench``). Its fill bursts
 needed no change for the registered decision. Lane 0 sends an increment to the bank in every

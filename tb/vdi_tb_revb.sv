@@ -15,6 +15,7 @@ module vdi_tb_revb;
   localparam int HOT_AHEAD      = 16;      // hot-spot words ahead of the closing marker
   localparam int HOT_GAP       = 6;       // cycles from the closing marker to the rest of the hot spot
   localparam int AGING_STEPS   = 26;      // hot-spot lengths after the marker, 0 to 25
+  localparam int SLICES        = 4;
   localparam int CLEAR_FIRST   = -12;     // offsets of the drop from the write's capture, in clk cycles
   localparam int CLEAR_LAST    = 12;
   localparam int MAX_FAILS     = 20;
@@ -334,95 +335,115 @@ module vdi_tb_revb;
   // which lies in the same slice and the same bank at the next slot. The hot spot pauses for
   // a few cycles after the closing marker, because events that the block takes while the
   // position closes still count toward its fence and would hold the drain for another reason.
-  // Its length after the pause grows by one each trial, and the trials whose hot spot ends
-  // before the drain is ready give the shortest latency. Each further cycle of hot spot delays
-  // the drain by one, up to six, because the drain is decided in the first cycle without an
-  // increment and in the seventh cycle at the latest. Rev A's drain never waits.
+  // Its length after the pause grows by one every four trials, and the trials whose hot spot
+  // ends before the drain is ready give the shortest latency. Each further cycle of hot spot
+  // delays the drain by one, up to six, because the drain is decided in the first cycle without
+  // an increment and in the seventh cycle at the latest. Rev A's drain never waits.
+  //
+  // Each slice has its own arbiter, so every hot-spot length is tried once in each of the four
+  // slices and each slice is judged on its own trials. A trial closes S + 1 to S + 4 after S,
+  // and the next trial starts at S + 5, in the next slice.
   //
   // The decision costs a quiet drain one cycle against Rev A, which relative delays cannot
-  // show, so the quiet latency is held to REVA_LATENCY + 1. REVA_LATENCY is what this run
-  // measures on Rev A's RTL (make revb-tb-reva), where every trial is quiet.
+  // show, so the quiet latency of every slice is held to REVA_LATENCY + 1. REVA_LATENCY is what
+  // this run measures on Rev A's RTL (make revb-tb-reva), where every trial is quiet.
   task automatic run_aging();
     logic [15:0] start = base;
-    longint      marker_edge [AGING_STEPS];
-    longint      latency [AGING_STEPS];
-    int          delay [AGING_STEPS];
-    int          least;
-    int          most;
+    int          slice;
+    longint      marker_edge;
+    longint      latency [SLICES][AGING_STEPS];
+    int          delay [SLICES][AGING_STEPS];
+    int          least [SLICES];
+    int          most = 0;
+    int          slowest = 0;
     int          quiet;
     int          overlap;
     int          expected;
     longint      due;
 
     for (int step = 0; step < AGING_STEPS; step++) begin
-      due = cycle + 40;
-      offer(1, due - 8, event_at(start, 7'd3, 7'd2));
-      offer(2, due - 8, event_at(start, 7'd3, 7'd2));
-      for (int k = HOT_AHEAD; k > 0; k--) offer(0, due - k, event_at(start + 16'd4, 7'd2, 7'd2));
-      for (int i = 0; i < 4; i++) offer(i, due, marker(start));
-      for (int k = 1; k <= step; k++) offer(0, due + HOT_GAP + k, event_at(start + 16'd4, 7'd2, 7'd2));
-      wait_lanes(400);
-      marker_edge[step] = 0;
-      for (int i = 0; i < 4; i++) begin
-        if (last_word[i] != marker(start) && i != 0) fail($sformatf("lane %0d: last word is not the marker", i));
-      end
-      wait_drained(start, 400);
-      for (int i = 1; i < 4; i++) marker_edge[step] = (last_taken[i] > marker_edge[step]) ? last_taken[i] : marker_edge[step];
-      if (step > 0 && last_taken[0] != marker_edge[step] + HOT_GAP + step) begin
-        fail($sformatf("trial %0d: lane 0 stalled during the hot spot", step));
-      end
-      latency[step] = first_beat_cycle[int'(start)] - marker_edge[step];
-      for (int i = 0; i < 4; i++) offer(i, cycle + 4, marker(start + 16'd7));
-      wait_lanes(400);
-      wait_drained(start + 16'd7, 600);
-      wait_clk(30);
-      start = start + 16'd8;
-    end
-
-    // Delays against the quickest trial. The last trial without a delay is the last one whose
-    // hot spot missed the drain, and each later trial adds one cycle of hot spot to its wait.
-    least = int'(latency[0]);
-    for (int step = 0; step < AGING_STEPS; step++) least = (int'(latency[step]) < least) ? int'(latency[step]) : least;
-    quiet = 0;
-    for (int step = 0; step < AGING_STEPS; step++) begin
-      delay[step] = int'(latency[step]) - least;
-      if (delay[step] == 0) quiet = step;
-    end
-    for (int step = 0; step < AGING_STEPS; step++) begin
-      $display("aging: hot spot of %0d events, %0d of them in the drain's wait, first beat %0d cycles after the marker, drain delayed %0d",
-               step, (step > quiet) ? step - quiet : 0, latency[step], delay[step]);
-    end
-
-    // QUIET DRAIN
-    if (least != REVA_LATENCY + 1) begin
-      fail($sformatf("a drain without a hot spot left %0d cycles after the marker, expected %0d (Rev A %0d, and one cycle for the decision)",
-                     least, REVA_LATENCY + 1, REVA_LATENCY));
-    end
-
-    // DELAY UNDER THE HOT SPOT
-    // The delay rises by one per cycle of hot spot from 0 to the limit and then stays there.
-    // Hot spots of seven, eight and nine cycles must be among the trials.
-    for (int step = 0; step < quiet; step++) begin
-      if (delay[step] != 0) fail($sformatf("trial %0d: delay %0d before the hot spot reached the drain", step, delay[step]));
-    end
-    for (int step = quiet + 1; step < AGING_STEPS; step++) begin
-      overlap = step - quiet;
-      expected = (overlap < AGING_LIMIT) ? overlap : AGING_LIMIT;
-      if (delay[step] != expected) begin
-        fail($sformatf("trial %0d: %0d cycles of hot spot delayed the drain by %0d, expected %0d", step, overlap, delay[step], expected));
+      for (int trial = 0; trial < SLICES; trial++) begin
+        slice = int'(start[1:0]);
+        due = cycle + 40;
+        offer(1, due - 8, event_at(start, 7'd3, 7'd2));
+        offer(2, due - 8, event_at(start, 7'd3, 7'd2));
+        for (int k = HOT_AHEAD; k > 0; k--) offer(0, due - k, event_at(start + 16'd4, 7'd2, 7'd2));
+        for (int i = 0; i < 4; i++) offer(i, due, marker(start));
+        for (int k = 1; k <= step; k++) offer(0, due + HOT_GAP + k, event_at(start + 16'd4, 7'd2, 7'd2));
+        wait_lanes(400);
+        marker_edge = 0;
+        for (int i = 0; i < 4; i++) begin
+          if (last_word[i] != marker(start) && i != 0) fail($sformatf("lane %0d: last word is not the marker", i));
+        end
+        wait_drained(start, 400);
+        for (int i = 1; i < 4; i++) marker_edge = (last_taken[i] > marker_edge) ? last_taken[i] : marker_edge;
+        if (step > 0 && last_taken[0] != marker_edge + HOT_GAP + step) begin
+          fail($sformatf("slice %0d trial %0d: lane 0 stalled during the hot spot", slice, step));
+        end
+        latency[slice][step] = first_beat_cycle[int'(start)] - marker_edge;
+        for (int i = 0; i < 4; i++) offer(i, cycle + 4, marker(start + 16'd4));
+        wait_lanes(400);
+        wait_drained(start + 16'd4, 600);
+        wait_clk(30);
+        start = start + 16'd5;
       end
     end
-    if (AGING_STEPS - 1 - quiet < 9) begin
-      fail($sformatf("the hot spot covered at most %0d cycles of the drain's wait, fewer than nine", AGING_STEPS - 1 - quiet));
-    end else if (latency[quiet + 7] != latency[quiet + 8] || latency[quiet + 8] != latency[quiet + 9]) begin
-      fail($sformatf("hot spots of 7, 8 and 9 cycles gave first beats %0d, %0d and %0d cycles after the marker",
-                     latency[quiet + 7], latency[quiet + 8], latency[quiet + 9]));
+
+    for (slice = 0; slice < SLICES; slice++) begin
+      // Delays against the quickest trial of the slice. The last trial without a delay is the
+      // last one whose hot spot missed the drain, and each later trial adds one cycle of hot
+      // spot to its wait.
+      least[slice] = int'(latency[slice][0]);
+      for (int step = 0; step < AGING_STEPS; step++) begin
+        least[slice] = (int'(latency[slice][step]) < least[slice]) ? int'(latency[slice][step]) : least[slice];
+      end
+      quiet = 0;
+      for (int step = 0; step < AGING_STEPS; step++) begin
+        delay[slice][step] = int'(latency[slice][step]) - least[slice];
+        if (delay[slice][step] == 0) quiet = step;
+      end
+      for (int step = 0; step < AGING_STEPS; step++) begin
+        $display("aging: slice %0d, hot spot of %0d events, %0d of them in the drain's wait, first beat %0d cycles after the marker, drain delayed %0d",
+                 slice, step, (step > quiet) ? step - quiet : 0, latency[slice][step], delay[slice][step]);
+      end
+
+      // QUIET DRAIN
+      if (least[slice] != REVA_LATENCY + 1) begin
+        fail($sformatf("slice %0d: a drain without a hot spot left %0d cycles after the marker, expected %0d (Rev A %0d, and one cycle for the decision)",
+                       slice, least[slice], REVA_LATENCY + 1, REVA_LATENCY));
+      end
+
+      // DELAY UNDER THE HOT SPOT
+      // The delay rises by one per cycle of hot spot from 0 to the limit and then stays there.
+      // Hot spots of seven, eight and nine cycles must be among the trials.
+      for (int step = 0; step < quiet; step++) begin
+        if (delay[slice][step] != 0) begin
+          fail($sformatf("slice %0d trial %0d: delay %0d before the hot spot reached the drain", slice, step, delay[slice][step]));
+        end
+      end
+      for (int step = quiet + 1; step < AGING_STEPS; step++) begin
+        overlap = step - quiet;
+        expected = (overlap < AGING_LIMIT) ? overlap : AGING_LIMIT;
+        if (delay[slice][step] != expected) begin
+          fail($sformatf("slice %0d trial %0d: %0d cycles of hot spot delayed the drain by %0d, expected %0d",
+                         slice, step, overlap, delay[slice][step], expected));
+        end
+      end
+      if (AGING_STEPS - 1 - quiet < 9) begin
+        fail($sformatf("slice %0d: the hot spot covered at most %0d cycles of the drain's wait, fewer than nine",
+                       slice, AGING_STEPS - 1 - quiet));
+      end else if (latency[slice][quiet + 7] != latency[slice][quiet + 8] || latency[slice][quiet + 8] != latency[slice][quiet + 9]) begin
+        fail($sformatf("slice %0d: hot spots of 7, 8 and 9 cycles gave first beats %0d, %0d and %0d cycles after the marker",
+                       slice, latency[slice][quiet + 7], latency[slice][quiet + 8], latency[slice][quiet + 9]));
+      end
+
+      for (int step = 0; step < AGING_STEPS; step++) most = (delay[slice][step] > most) ? delay[slice][step] : most;
+      slowest = (least[slice] > slowest) ? least[slice] : slowest;
     end
 
-    most = 0;
-    for (int step = 0; step < AGING_STEPS; step++) most = (delay[step] > most) ? delay[step] : most;
+    // Worst slice of each figure
     $display("FIGURE drain_delay_max %0d", most);
-    $display("FIGURE drain_latency_quiet %0d", least);
+    $display("FIGURE drain_latency_quiet %0d", slowest);
   endtask
 
   // LATE EVENT
