@@ -76,9 +76,11 @@ five findings, each with its reason (`runs/records/rtl_freeze.rst`).
   bank's drain-slot load, a slice's drain-valid reset and the tracker's
   epoch test. In the earlier draw the survivors in the same logic could not
   be shown at the ports by a legal input; this draw's were not analysed.
-- Rev B's top control mutants: 13 of 20 against 14. One survivor is in Rev
-  B's own arbiter on `u_slice2` and should fall to a test of the aging rule
-  on that slice, which was not written in this round.
+- Rev B's top control mutants reach 14 of 20 (bar 14) only with Rev B's own
+  bench: its aging run now tries each slice's arbiter and catches mutant 110
+  (`u_slice2`'s arbiter). By the design bench alone, which is what binds at a
+  release, they are 13 of 20 (`signoff run signoff/vdi_top_revb.toml --only
+  bench,mutants`, output `revb_top_mut9`).
 - Top spare cells: the reach passes on both revisions, but the share is
   2.91% (Rev B 2.85%) against 1.8% to 2.5%. On this floorplan the reach
   needs about 45 sets where 2.5% allows 41 (Specification, "The top's
