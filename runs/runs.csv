@@ -139,3 +139,4 @@ top_route_r33,vdi_top,whole sign-off run (--record) of the top built again from 
 chip_flat_r33,chip,flat timing on r33 with r13's slice and r17's front end (FLAT-TIMING PASS: func SS setup +14.0 and hold +30.0; FF setup +193.9 and hold +7.5; shift passes; 0 slew and 0 capacitance pins),14.0,0.0,7.5,not run,not run,not recorded,not recorded,2026-12-27
 revb_slice_b4,vdi_slice,Rev B ECO on slice_route_r13 (whole run with --record: SIGNOFF OPEN on mutants 25 of 30; figures equal revb_slice_b3's; XOR empty with 4526957 shapes; spares 2.08% reach 21.2 um),13.9,0.0,15.3,0,0,4310.0,27863 synthesized,2026-12-27
 revb_top_b8,vdi_top,Rev B ECO on top_route_r33 (read-data set 42; whole run with --record: SIGNOFF FAIL on control mutants 13 of 20 in a new draw and open on levels; 28 pass; XOR empty with 87577171 shapes; spares reach 24.9 um and share 2.85%),27.2,0.0,7.5,0,0,2745.3,12751 synthesized,2026-12-27
+revb_top_b9,vdi_top,Rev B ECO on top_route_r33 (revb_top_b8's database; whole run with --record after the aging run was extended to all four slices: SIGNOFF OPEN on levels alone; 29 pass; control mutants 14 of 20 with Rev B's bench and 13 of 20 by the design bench alone),27.2,0.0,7.5,0,0,2745.3,12751 synthesized,2026-12-27
