@@ -162,3 +162,106 @@ What failed or was not checked
   no input can meet, so that logic can never act. Limiting each input's compare to the entries
   that it can meet would remove it, which is a change of the slice's RTL. The slice's rebuild
   for r27 changed only its constraints and the queue assertion, so that logic is still there.
+
+Draw of r33
+-----------
+
+The mended ingress of r33 gave a new draw. The top's whole run ``top_route_r33`` catches 28 of
+30 mutants over all modules and 13 of 20 in control logic, and Rev B's top (``revb_top_b8``) had
+the same control survivors, except that one of its own lay in Rev B's arbiter. We traced each
+survivor to its entry, input or register in the draw's instrumented netlist (registers named
+by the clock gate that clocks them) and looked again for a legal input that shows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What it changes
+     - Why no legal input shows it
+   * - 93
+     - The tracker's epoch retires without waiting for an event stamped in the closing cycle
+     - The event reaches its slice at most 10 cycles after it is taken, and the drain of its
+       position starts 15 cycles after at the earliest (16 in Rev B)
+   * - 95
+     - Inputs 0 to 2 do not load entry 12 of slice 2 bank 3 while the head waits
+     - While the head waits, an input meets at most 12 valid entries (0 to 11)
+   * - 101
+     - Input 2 never adds into entry 13 of slice 3 bank 1
+     - An input meets at most 13 valid entries (0 to 12)
+   * - 106
+     - Slice 3 bank 2 loads its drain slot in every cycle except the drain request
+     - The held ``drn_slot`` is the slot of B or B - 1, which share a slot in slice 3
+   * - 107
+     - Entry 2 of slice 3 bank 3 stays open after its label 6 increment reaches 32
+     - The increment stays at 59 or below, so the 6-bit add never wraps and the counts are the
+       same. Only the number of entries in use changes, which can move ``lane_ready``, and
+       Interface leaves that timing free
+   * - 109
+     - Slice 1's ``drn_valid`` has no reset
+     - The drain controller's slice select is cleared by the same reset and set again only by
+       a request, which waits for ``drn_ready`` after the 128-cycle clear
+   * - 110
+     - Input 0 adds into entry 15 of slice 2 bank 3 when its slot differs
+     - An input meets at most 13 valid entries (0 to 12)
+
+Rev B's 95, 101, 108, 109 and 112 touch the same places with the same entries and inputs. Its
+survivor 110 (slice 2's arbiter, ``increments_waiting`` inverted) is now caught: the aging run of
+Rev B's bench tries every hot-spot length in each of the four slices, and under the mutant slice
+2's quiet drains took 30 cycles and its hot-spot drains 24 (Specification, "Rev B testbench").
+Rev B's top then reads 14 of 20 (``revb_top_mut9``, ``--only bench,mutants``, and the whole run
+``revb_top_b9``), but 13 of 20 by the design bench alone, which is what a release counts.
+
+Merge-queue bound
+~~~~~~~~~~~~~~~~~
+
+A bundle in the input register in cycle c was admitted by ``room`` in c - 2 with V + p of 10 or
+less, and the bundle taken in c - 2 adds at most four more. The head misses an issue only in a
+drain-read cycle (Rev B: the drain's single grant cycle), and one bank's drain reads are at
+least seven cycles apart. An input therefore meets at most 13 valid entries, and at most 12
+while the head waits. We checked the bound with SBY (abc pdr) on the slice RTL, with any
+bundles and any drain requests that ``drn_ready`` allows, the clock-gated flops rewritten as
+enable flops and the register file's read data left free:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Rev A
+     - Rev B
+   * - no input while entry 13 is valid, no input with the head waiting while entry 12 is
+       valid, valid entries contiguous (banks 1 and 3)
+     - proved (bank 3 68 s, bank 1 373 s)
+     - proved (10 s each)
+   * - the same with the limit one entry lower
+     - fails at step 137
+     - fails at step 139
+
+For mutant 107 a one-bank model of the Rev A queue with the mutation kept every increment at
+59 or below (proved in 5.7 min), and the mutant took an increment past 35 at step 14, so it does
+act on legal traffic, only without a visible effect.
+
+Runs on the draw's mutant build, rebuilt from sign-off's commands in a folder of our own:
+every survivor in all 12 runs (Rev A 72 runs, Rev B 60) passed, and with no mutant all 12 runs
+passed. For mutant 93 a probe in a scratch copy of the RTL with the mutation, in random and
+grid searches (about 2,050 early retires on Rev A and 1,090 on Rev B, with four lanes on one
+lookup bank, map reads at that bank, filled merge queues, follow-on events and ``res_tready``
+toggled), found no case in which a drain started before the stamped event reached its slice:
+
+.. code-block:: text
+
+   P93 174703 accept lane 3 pos 79 epoch 3
+   P93 174704 fire stamp 1111 pending 1 dp 15949
+   P93 174713 take slice 3 pos 79 (+10 from accept)
+   P93 174718 drain slice 3 pos 79 margin 5 (+15 from accept)
+
+Not checked in this draw:
+
+* The formal models, the probe and the searches are scratch work and are not kept in the
+  repository. The probe was never run against a design with a known miss.
+* Only the queues of banks 1 and 3 were proved. The limit of four per label in a bundle comes
+  from the front end's combiner and is not stated in Interface.
+* For 107, that no input adds into two entries at once was not proved (PDR ran 45 minutes
+  without a verdict). The reason rests on a count that lands exactly at the limit.
+* 106 and 109 rest on reasoning over the RTL alone. The bound for 93 rests on the reasoning and
+  the searches above, not on a proof.
+* The testbench for the top is unchanged, and the top's control mutants stay at 13 of 20.

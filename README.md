@@ -72,10 +72,10 @@ five findings, each with its reason (`runs/records/rtl_freeze.rst`).
 ## Open items
 
 - Top control mutants: 13 of 20 against 14 (r33, a new draw). Its seven
-  survivors lie in merge-queue coalescing, a queue entry's open flag, a
-  bank's drain-slot load, a slice's drain-valid reset and the tracker's
-  epoch test. In the earlier draw the survivors in the same logic could not
-  be shown at the ports by a legal input; this draw's were not analysed.
+  survivors lie in merge-queue coalescing at entries that no input meets, a
+  queue entry's open flag, a bank's drain-slot load, a slice's drain-valid
+  reset and the tracker's epoch test. Each was traced, and none can be shown
+  at the ports by a legal input (top mutants record, "Draw of r33").
 - Rev B's top control mutants reach 14 of 20 (bar 14) only with Rev B's own
   bench: its aging run now tries each slice's arbiter and catches mutant 110
   (`u_slice2`'s arbiter). By the design bench alone, which is what binds at a
