@@ -30,9 +30,8 @@ repair tries its incremental detailed route again when it stops on a pin
 with no access point (top route record, r33). The hand-off views of both
 revisions (`make handoff`, `make handoff-revb`) and the project's own checks
 (`make checks`, `check-floorplan`, `check-bad`, `check-floorplan-bad`,
-`check-spares-bad`, `clock-tree-bad`) were run on r33. CI passed in 414 s on
-commit `4433e41` (fresh clone, empty HOME); later commits change documents
-and records only.
+`check-spares-bad`, `clock-tree-bad`) were run on r33. CI passed in 418 s on
+commit `04b6d49` (fresh clone, empty HOME).
 
 - Rev A: both partitions are signed off (`signoff run` whole with
   `--record`: SIGNOFF PASS, slice `slice_route_r13`, front end
@@ -40,8 +39,9 @@ and records only.
   checks pass, among them setup (+27.2 ps), hold (+7.5 ps at FF),
   electrical, clocks (clock slew 35.4 ps, port skew 20.4 ps), IR drop
   (1.44%), DRC, LVS, routing and levels, and the control mutants are caught
-  13 of 20 against a bar of 14, in a new draw whose survivors were not
-  analysed one by one. Its whole run wrote r33's figures to
+  13 of 20 against a bar of 14. Each of the new draw's seven survivors was
+  traced, and none can be shown at the ports by a legal input (top mutants
+  record, "Draw of r33"). Its whole run wrote r33's figures to
   `runs/signoff.csv` with `--record`; that run is not a sign-off.
 - Rev B: the bench, the Rev B bench and the model pass on Rev B's RTL. Both
   changed levels are built by the metal-only ECO on Rev A's finished
@@ -50,13 +50,13 @@ and records only.
   its whole run but the mutants over all modules (25 of 30 against 26, five
   survivors in queue entries that no input meets): setup +13.9 ps, hold
   +15.3 ps, frozen, equivalence, DRC and LVS (`revb_slice_b4`). Rev B's top
-  (`revb_top_b8`, on r33, with `--record`) passes 28 checks (setup +27.2 ps,
-  hold +7.5 ps, clocks, equivalence, frozen, DRC, LVS, IR 1.44%, an empty
-  XOR under M1 of 87,577,171 shapes, spare reach 24.9 um). Its whole run
-  ended SIGNOFF FAIL on the control mutants (13 of 20 in the new draw, 14
-  on r31). They now stand in the pending list, and a run of its mutants and
-  levels checks alone (`--only mutants,levels`) reads both as open. Its
-  levels check follows the slice. Rev B is not signed off.
+  (`revb_top_b9`, on r33, whole run with `--record`) ends SIGNOFF OPEN on
+  its levels check alone, which follows the slice. Its 29 passing checks
+  include setup +27.2 ps, hold +7.5 ps, clocks, equivalence, frozen, DRC,
+  LVS, IR 1.44% and the control mutants (14 of 20, since the Rev B bench's
+  aging run now tries each slice's arbiter; 13 of 20 by the design bench
+  alone). The XOR under M1 is empty (87,577,171 shapes) and the spare reach
+  is 24.9 um. Rev B is not signed off.
 - The project's own scripts: flat timing on r33 (setup +14.0 ps at SS,
   hold +7.5 ps at FF, no pin over the kit's slew or capacitance limits),
   scan, four-state reset, latency, SLVT, floorplan and the XOR pass. The
