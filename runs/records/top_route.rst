@@ -719,4 +719,7 @@ u_slice2 that a test of the aging rule on that slice should catch. The layout XO
 empty (87,577,171 shapes).
 With that miss written into the pending list, a run of the mutants and levels checks alone
 (``signoff run signoff/vdi_top_revb.toml --only mutants,levels``) read the same 13 of 20 and
-both checks as open. The aging test on ``u_slice2`` was not written in this round.
+both checks as open. The Rev B bench's aging run was then extended to every slice (Specification,
+"Rev B testbench"), and it catches that mutant. The whole run ``revb_top_b9`` on the same
+database (``--record``) ends SIGNOFF OPEN on levels alone, with 29 checks passed and the
+control mutants at 14 of 20 (13 of 20 by the design bench alone).
