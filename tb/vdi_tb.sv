@@ -1589,6 +1589,7 @@ module vdi_tb;
     logic [15:0] tag;
     int          lead = (pattern == 1) ? 4 : 3;
     int          bundles = (pattern == 2) ? 6 : 5;
+    int          repeat_from = 4;
     int          slot;
     if (first != base) begin
       push_marker_all(first - 16'd1);
@@ -1603,7 +1604,11 @@ module vdi_tb;
     // cycle from the marker on, so the bank's head issues in every cycle and the read is granted
     // in that seventh cycle, inside the burst. The stream lasts eight cycles longer than the gap,
     // which moves the read over the burst's last bundles within the same sweep.
+    // The read then meets bundle 12 - gap, counted from 0. In pattern 2 a gap of 8 puts it on the
+    // first repeat, which adds into entries 8 to 11. With a gap of 9 the repeats start one bundle
+    // early, with bundle 2's slots, so that the read's cycle adds into entries 5 to 8.
     if (revb) begin
+      if (gap == 9) repeat_from = 3;
       for (int n = 0; n < gap + 8; n++) begin
         for (int lane = 0; lane < lane_count; lane++) push(lane, random_event((lane == 0) ? first + 16'd68 : first + 16'd1, lane));
       end
@@ -1613,7 +1618,7 @@ module vdi_tb;
 
     for (int n = 0; n < bundles; n++) begin
       for (int lane = 0; lane < lane_count; lane++) begin
-        slot = (pattern != 2 || n < 4) ? 4 * n + lane : 12 + (lane + gap + n) % 4;
+        slot = (pattern != 2 || n < repeat_from) ? 4 * n + lane : 4 * (repeat_from - 1) + (lane + gap + n) % 4;
         tag = (n == 0 && lane >= lead) ? first + 16'd1 : first + 16'(4 * (1 + slot));
         push(lane, random_event(tag, lane));
       end
