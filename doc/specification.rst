@@ -1639,7 +1639,10 @@ markers and the burst (3 to 13 cycles, 6 to 10 in ``test=fence``). A first bundl
 offered as well, because with one entry fewer held back it overflows the queue. A third pattern
 repeats the fourth bundle's slots in the fifth and sixth bundles, so that inputs add into the
 deepest entries that an input can meet, and a repeat that opened a second entry would be
-counted twice. Every count is checked against the scoreboard when its position drains.
+counted twice. In Rev B, where the drain read meets bundle 12 - gap (counted from 0), the
+third pattern's repeats start one bundle early at a gap of 9, with the third bundle's slots, so
+that the read's cycle also adds into entries 5 to 8 while the head waits. Every count is
+checked against the scoreboard when its position drains.
 
 No port shows a queue's entries. The fill run reads each queue's valid flags, its coalesce
 flags, its input register and its issue through a probe that the bench contains only when
