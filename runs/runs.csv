@@ -133,10 +133,15 @@ chip_flat_r31,chip,flat timing on r31 (FLAT-TIMING PASS: func SS setup +14.0 and
 revb_top_b7,vdi_top,Rev B ECO on top_route_r31 with the read-data set chosen to keep the spare reach (whole run with --record: SIGNOFF OPEN on levels; 29 pass; XOR empty with 87521403 shapes; spares reach 24.4 um and share 2.98%),28.7,0.0,12.3,0,0,2674,12261 synthesized,2026-12-27
 top_route_r32t,vdi_top,trial from r31's placement with leaves split for slew only over 50 ps (branch and build folder of its own; not merged): trim estimate 62.0 ps at SS and 54.0 ps at FF; lane 3's lookup registers last at SS; closing repair read setup +25.6 ps and hold +10.7 ps on the routed block,not recorded,not recorded,not recorded,0,not recorded,not recorded,not recorded,2026-12-27
 frontend_route_r17,vdi_frontend,rebuilt from an empty build folder on a new machine with r16's flow (4 threads); whole sign-off run with --record and the bench whose quiet_lane opens with the far-lane input: SIGNOFF PASS; every figure equals r16's,26.5,0.0,15.0,0,0,2583.1,13512 synthesized,2026-12-27
+frontend_route_r17b,vdi_frontend,whole sign-off run (--record) on frontend_route_r17's database with the bench of d1f6b45 (Rev B's fill bursts changed; Rev A's runs as before): SIGNOFF PASS; figures equal r17's,26.5,0.0,15.0,0,0,2583.1,13512 synthesized,2026-12-27
 slice_route_r13,vdi_slice,rebuilt from an empty build folder on a new machine with r12's flow (4 threads); whole sign-off run with --record and the bench whose quiet_lane opens with the far-lane input: SIGNOFF PASS; every figure equals r12's,13.7,0.0,15.0,0,0,4310.0,28248 synthesized,2026-12-27
+slice_route_r13b,vdi_slice,whole sign-off run (--record) on slice_route_r13's database with the bench of d1f6b45 (Rev B's fill bursts changed; Rev A's runs as before): SIGNOFF PASS; figures equal r13's,13.7,0.0,15.0,0,0,4310.0,28248 synthesized,2026-12-27
 top_place_r33a,vdi_top,first placement with the mended ingress (from synthesis): stopped in global placement (GPL-0301: fenced west strip 103.061% with 8527 cells of 1173.6 um^2),not run,not run,not run,not run,not run,not recorded,12980 synthesized,2026-12-27
 top_route_r33,vdi_top,whole sign-off run (--record) of the top built again from synthesis with the mended ingress and placed without the pin-density adjustment; the first closing repair's route retried once after DRT-1231 (SIGNOFF OPEN: 28 pass; control mutants 13 of 20 in a new draw; clock slew 35.4 ps; port skew 20.4 ps; IR 1.44%; spares 49 sets 2.91% reach 24.4 um; clock-tree spread 49.7 ps SS and 49.1 ps FF),27.2,0.0,7.5,0,0,2745.3,12980 synthesized,2026-12-27
+top_route_r33b,vdi_top,whole sign-off run (--record) on top_route_r33's database with the bench of d1f6b45 (Rev B's fill bursts changed; Rev A's runs as before): SIGNOFF OPEN on control mutants 13 of 20 alone; 28 pass; figures equal r33's,27.2,0.0,7.5,0,0,2745.3,12980 synthesized,2026-12-27
 chip_flat_r33,chip,flat timing on r33 with r13's slice and r17's front end (FLAT-TIMING PASS: func SS setup +14.0 and hold +30.0; FF setup +193.9 and hold +7.5; shift passes; 0 slew and 0 capacitance pins),14.0,0.0,7.5,not run,not run,not recorded,not recorded,2026-12-27
 revb_slice_b4,vdi_slice,Rev B ECO on slice_route_r13 (whole run with --record: SIGNOFF OPEN on mutants 25 of 30; figures equal revb_slice_b3's; XOR empty with 4526957 shapes; spares 2.08% reach 21.2 um),13.9,0.0,15.3,0,0,4310.0,27863 synthesized,2026-12-27
+revb_slice_b5,vdi_slice,Rev B ECO on slice_route_r13 (revb_slice_b4's database; whole run with --record after Rev B's fill bursts were changed: SIGNOFF PASS; mutants 27 of 30 over all modules and 16 of 20 in control logic),13.9,0.0,15.3,0,0,4310.0,27863 synthesized,2026-12-27
 revb_top_b8,vdi_top,Rev B ECO on top_route_r33 (read-data set 42; whole run with --record: SIGNOFF FAIL on control mutants 13 of 20 in a new draw and open on levels; 28 pass; XOR empty with 87577171 shapes; spares reach 24.9 um and share 2.85%),27.2,0.0,7.5,0,0,2745.3,12751 synthesized,2026-12-27
 revb_top_b9,vdi_top,Rev B ECO on top_route_r33 (revb_top_b8's database; whole run with --record after the aging run was extended to all four slices: SIGNOFF OPEN on levels alone; 29 pass; control mutants 14 of 20 with Rev B's bench and 13 of 20 by the design bench alone),27.2,0.0,7.5,0,0,2745.3,12751 synthesized,2026-12-27
+revb_top_b10,vdi_top,Rev B ECO on top_route_r33 (revb_top_b8's database; whole run with --record after Rev B's fill bursts were changed and Rev B's slice passed in revb_slice_b5: SIGNOFF PASS; 30 pass; control mutants 14 of 20 with Rev B's bench and 13 of 20 by the design bench alone),27.2,0.0,7.5,0,0,2745.3,12751 synthesized,2026-12-27

@@ -125,3 +125,57 @@ constraints, top route record "r28"; ``revb_top_b6``): whole run SIGNOFF OPEN on
 29 checks pass, setup +28.2 ps, hold +13.0 ps, mutants 27 of 30 and 14 of 20, frozen 0 changes;
 XOR under M1 empty (87,484,853 shapes); spares 2.64% left and 82.4 um at ``wire6299`` (fails,
 as Rev A's top).
+
+Rev B's slice mutants after the fill change
+-------------------------------------------
+
+Of the slice's five survivors on r13's ECO (``revb_slice_b4``), two lay at queue entries that an
+input can meet but that no bench input did meet in the drain read's cycle: mutant 20 (entry 5 of
+bank 2 loses the adds of inputs 0 to 2 while the head waits) and mutant 31 (the same at entry 7
+of bank 1). Rev B's drain read meets bundle 12 - gap of a fill burst, and in the third pattern
+every bundle up to the repeats carries new slots, so the read's cycle never added into an entry.
+At a gap of 9 the repeats now start one bundle early with the third bundle's slots, and the
+read's cycle adds into entries 5 to 8. Rev A's runs are unchanged.
+
+.. code-block:: text
+
+   mutant 20: BENCH FAIL 117788.072 ns fence: position 9952 label 4: count 29, expected 30
+   mutant 31: BENCH FAIL 106058.872 ns fence: position 9732 label 2: count 33, expected 34
+
+The whole run ``revb_slice_b5`` (``--record``) on the same database then passed every check,
+with 27 of 30 mutants over all modules and 16 of 20 in control logic. The three that survive:
+
+* 12 keeps entry 15 of bank 1 closed, and 21 drops the adds of inputs 0 and 1 into entry 14 of
+  bank 3. No input meets an entry past 12 (top mutants record, "Merge-queue bound").
+* 25 ORs input 3's data into entry 15 of bank 0 at every insert. The first free entry after the
+  shift is at most 12, so entry 15 is only ever filled as the fourth new entry from 12, which is
+  input 3 itself.
+
+The catch depends on the read landing in bundle 12 - gap, which follows Rev B's pipeline latency
+from a marker to the drain read. A change of that latency would move the read off the repeats
+without failing any run. A probe of the first free entry on Rev B's RTL (seed 1, all 13 runs of
+``make revb-bench``) is scratch work and is not kept.
+
+With the slice passing, Rev B's top on the same database (``revb_top_b10``, whole run with
+``--record``) passed all 30 of its checks, its levels check among them. Its control mutants
+read 14 of 20 with Rev B's own bench and 13 of 20 by the design bench alone, which is what a
+release counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Whole run
+     - Verdict
+     - Mutants, all / control
+   * - ``revb_slice_b4``
+     - OPEN on mutants, 28 pass
+     - 25 / 16 of 30 / 20
+   * - ``revb_slice_b5``
+     - PASS, 29 pass
+     - 27 / 16 of 30 / 20
+   * - ``revb_top_b9``
+     - OPEN on levels, 29 pass
+     - 27 / 14 of 30 / 20
+   * - ``revb_top_b10``
+     - PASS, 30 pass
+     - 27 / 14 of 30 / 20
