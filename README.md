@@ -92,6 +92,14 @@ five findings, each with its reason (`runs/records/rtl_freeze.rst`).
   (r33) against the project's 47 ps. The trim only delays early flops and
   found no further swap. Sign-off's own clock checks (clock slew, port skew)
   pass. r28 passed this bar (43.0 and 46.1 ps).
+- The retry in the top's closing repair (`flow/vdi_top/closing/eco.tcl`)
+  also routes afresh the clock nets of the cells round the failing pin. In
+  r33 it left 28 markers that the second round cleared. It should leave
+  clock nets alone; changing it would rerun the top's closing repair.
+- The twelve bench runs take 30 to 50 s together depending on load, against
+  sign-off's guidance of about 40 s (a note, not a failure).
+- `make signoff` has not been run in one piece from an empty build folder.
+  Its steps were run by hand, partitions and tops in parallel.
 
 ## Targets and results
 
