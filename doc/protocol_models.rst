@@ -435,3 +435,98 @@ What the models leave out
   drain model fails with the skipping-marker fault when the check for a
   state with no enabled rule is turned off, which the target runs as a
   separate case.
+
+Merge-queue bound
+-----------------
+
+The room test of the specification (Slice) holds six entries back, so that no
+input meets a full queue. A bundle in a bank's input register was admitted
+two cycles earlier with at most 10 entries and inputs counted, and the bundle
+taken in between adds at most four more. The head misses an issue only in a
+drain-read cycle, and one bank's drain reads are at least seven cycles apart.
+We prove the resulting bound with SBY (abc pdr) on the slice RTL of both
+revisions. In the queue of the bank under check, from the first core reset
+on:
+
+* no input arrives while entry 13 is valid;
+* no input arrives while entry 12 is valid and the head does not issue;
+* the valid entries are contiguous from entry 0.
+
+``formal/queue_bound/queue_bound.sby`` has one task for each bank, and
+``vdi_queue_bound.sv`` is bound into ``vdi_slice_bank`` with the bank under
+check chosen by the task. The slice sources are read unchanged from
+``rtl/slice`` for Rev A and from the patched copy that ``make revb-rtl``
+writes for Rev B. They are read as for simulation, so the queue's own
+overflow assertion is proved in all four banks in every task. In one run
+without it, banks 1 and 2 of Rev A ran past 900 s, while one run of bank 1
+with it took 98 s.
+
+The check makes these assumptions:
+
+* Bundles are free in every cycle (``inc_valid``, ``inc_entry``,
+  ``inc_events``), so they include increments of up to 7 a label and bundles
+  that the front end never sends.
+* A drain request with any slot is made in any cycle that ``drn_ready``
+  allows.
+* The core reset is asserted in the first cycle and may be asserted in any
+  later one. ``scan_en`` is low.
+* The register file's read data is free in every cycle, so counts and
+  forwarding take no part.
+* Clock-gated flops are enable flops. The gate model in
+  ``formal/queue_bound`` drives the load enable (``enable | scan_en``) onto
+  the gated net, and ``queue_bound.tcl`` moves that net to each flop's enable
+  pin and connects its clock pin to ``clk``. A flop then loads at exactly the
+  edges at which the kit's cell passes the clock. The script stops if a flop
+  off ``clk`` is not a plain flop, or if any flop is left off ``clk``.
+
+``make model-queue`` proves all four banks on both revisions, on four jobs,
+and ``make model-queue-faults`` runs the same properties with the limit one
+entry lower (12 and 11) in all four banks at once, which must fail on both.
+SBY stops each task after 900 s. Either target fails on a time-out, an error,
+a missing summary line or a verdict other than the one expected, and the
+seeded failure must be one of the bound's own assertions.
+
+.. list-table:: Results of one run of ``make model-queue``
+   :header-rows: 1
+
+   * - Task
+     - Rev A
+     - Rev B
+   * - bank 0
+     - time-out at 900 s
+     - proved, 6 s
+   * - bank 1
+     - time-out at 900 s
+     - proved, 6 s
+   * - bank 2
+     - time-out at 900 s
+     - proved, 6 s
+   * - bank 3
+     - proved, 130 s
+     - proved, 6 s
+
+The times are SBY's wall time for each task, with the four tasks of a
+revision run together (logs in ``build/model/queue/``). The target failed on
+the three time-outs and took 917 s. The bound is therefore not yet proved for
+banks 0 to 2 of Rev A, and ``make model-queue`` stays a listed miss until it
+is. PDR's run time varies a great deal between runs of the same task, because
+it gives up on an output after a time limit and retries it later. Bank 1 of
+Rev A with the same files, run with three other proofs, took 98 s. A second
+run of banks 0 to 2 of Rev A with the three properties folded into one
+assertion also ran out at 900 s.
+
+``make model-queue-faults`` failed as required on both revisions, on the
+bound's own assertions: Rev A at step 141 after 312 s, Rev B at step 140
+after 640 s.
+
+The check leaves out:
+
+* Scan shift and scan loads. A scan load can leave the valid flags in any
+  pattern until the next core reset.
+* The clock gate cell and its latch. Only the gate's load enable is modelled.
+* The netlists, and Rev B's metal change on the database. The proof is on
+  RTL.
+* Entry contents. Coalescing and the increments are not checked here, only
+  the valid flags.
+* The limit of four a label in a bundle, which comes from the front end's
+  combiner. The proof holds without it.

@@ -8,9 +8,9 @@ RUMUR         ?= rumur
 MODEL_CC      ?= gcc
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 
-.PHONY: model model-fence model-pipeline model-faults
+.PHONY: model model-fence model-pipeline model-faults model-queue model-queue-faults
 
-model: model-fence model-pipeline model-faults
+model: model-fence model-pipeline model-faults model-queue model-queue-faults
 
 # generate and compile one verifier: $(1) name, $(2) source, $(3) deadlock
 # detection (stuck unless given)
@@ -69,3 +69,55 @@ model-faults:
 	$(call model_fault,bank_pipeline,READ_BYPASS,add stage took a stale word)
 	$(call model_fault,bank_pipeline,SLOT_FENCE,drained word differs)
 	$(call model_fault,bank_pipeline,REV_B_LIMIT,drain not finished within its bound)
+
+# MERGE-QUEUE BOUND
+# SBY proves the bound on each revision's slice RTL, one task a bank. The SBY file limits each
+# task to 900 s, and the guard here stops a hung tool.
+QUEUE_SBY   := formal/queue_bound/queue_bound.sby
+QUEUE_BUILD := build/model/queue
+QUEUE_JOBS  := 4
+QUEUE_GUARD := 1000
+QUEUE_BANKS := bank0 bank1 bank2 bank3
+
+# Run tasks on one revision and leave the verdict to queue_verdict: $(1) revision, $(2) slice
+# sources, $(3) tasks.
+define queue_run
+	rm -rf $(addprefix $(QUEUE_BUILD)/$(1)_,$(3))
+	mkdir -p $(QUEUE_BUILD)
+	-QUEUE_RTL=$(abspath $(2)) timeout $(QUEUE_GUARD) sby -f -j $(QUEUE_JOBS) \
+	  --prefix $(QUEUE_BUILD)/$(1) $(QUEUE_SBY) $(3) > $(QUEUE_BUILD)/$(1).log 2>&1
+endef
+
+# A task counts only with SBY's own DONE line at rc=0 and the verdict named: $(1) revision,
+# $(2) tasks, $(3) PASS or FAIL.
+define queue_verdict
+	@status=0; \
+	for task in $(2); do \
+	  log=$(QUEUE_BUILD)/$(1)_$$task/logfile.txt; \
+	  done_line=$$(grep -o 'DONE (.*)' $$log 2>/dev/null); \
+	  wall=$$(sed -n 's/.*Elapsed clock time .*(\([0-9]*\)).*/\1/p' $$log 2>/dev/null); \
+	  step=$$(grep -o 'failed assertion .* step [0-9]*' $$log 2>/dev/null | sed 's/.* at //'); \
+	  echo "QUEUE $(1) $$task: $${done_line:-no summary}, wall $${wall:-none} s$${step:+, $$step}"; \
+	  test "$$done_line" = "DONE ($(3), rc=0)" || status=1; \
+	  if [ "$(3)" = FAIL ]; then echo "$$step" | grep -q '^vdi_queue_bound.sv:' || status=1; fi; \
+	done; \
+	exit $$status
+endef
+
+model-queue: revb-rtl
+	$(call queue_run,reva,rtl/slice,$(QUEUE_BANKS))
+	$(call queue_run,revb,$(REVB_RTL)/slice,$(QUEUE_BANKS))
+	$(call queue_verdict,reva,$(QUEUE_BANKS),PASS)
+	$(call queue_verdict,revb,$(QUEUE_BANKS),PASS)
+
+# The limit one entry lower, on every bank at once, must fail on both revisions.
+model-queue-faults: revb-rtl
+	rm -rf $(QUEUE_BUILD)/reva_short $(QUEUE_BUILD)/revb_short
+	mkdir -p $(QUEUE_BUILD)
+	-QUEUE_RTL=$(abspath rtl/slice) timeout $(QUEUE_GUARD) sby -f --prefix $(QUEUE_BUILD)/reva \
+	  $(QUEUE_SBY) short > $(QUEUE_BUILD)/reva_short.log 2>&1 & \
+	QUEUE_RTL=$(abspath $(REVB_RTL)/slice) timeout $(QUEUE_GUARD) sby -f --prefix $(QUEUE_BUILD)/revb \
+	  $(QUEUE_SBY) short > $(QUEUE_BUILD)/revb_short.log 2>&1 & \
+	wait
+	$(call queue_verdict,reva,short,FAIL)
+	$(call queue_verdict,revb,short,FAIL)

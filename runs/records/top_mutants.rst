@@ -236,6 +236,10 @@ enable flops and the register file's read data left free:
      - fails at step 137
      - fails at step 139
 
+The same properties now stand as ``make model-queue`` (Protocol models, "Merge-queue bound").
+In its one full run Rev B proved in every bank and Rev A in bank 3, while Rev A's banks 0 to 2
+ran out at 900 s, so the committed check has not yet repeated the scratch proof of bank 1.
+
 For mutant 107 a one-bank model of the Rev A queue with the mutation kept every increment at
 59 or below (proved in 5.7 min), and the mutant took an increment past 35 at step 14, so it does
 act on legal traffic, only without a visible effect.
@@ -256,7 +260,7 @@ toggled), found no case in which a drain started before the stamped event reache
 
 Not checked in this draw:
 
-* The formal models, the probe and the searches are scratch work and are not kept in the
+* The one-bank models, the probe and the searches are scratch work and are not kept in the
   repository. The probe was never run against a design with a known miss.
 * Only the queues of banks 1 and 3 were proved. The limit of four per label in a bundle comes
   from the front end's combiner and is not stated in Interface.

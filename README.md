@@ -191,7 +191,7 @@ Debian package of that name).
 | `make` | every partition through routing, GDS and the closing repair (stage `eco`) with its LEF and Liberty views, and the top through placement on those views |
 | `make eco-vdi_top` | the top through the clock tree, routing, GDS and its closing repair |
 | `make -f mk/bench.mk bench` | the top-level testbench, every run |
-| `make model` | the two Murphi models, with their seeded faults (outside CI) |
+| `make model` | the two Murphi models with their seeded faults, and the merge-queue bound proved by SBY on both revisions with its seeded fault (outside CI; the bound times out on three banks of Rev A) |
 | `make checks` | the project's own checks: four-state reset simulation, latency, SLVT share, scan shift |
 | `make flat-timing`, `make clock-tree LEVEL=...` | flat timing of the whole chip from every level's netlist and extraction, and the clock-tree measurement of one level |
 | `make revb-rtl revb-bench revb-tb` | Rev B's RTL as a patched copy, the bench on it, and the Rev B bench |
