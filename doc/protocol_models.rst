@@ -513,7 +513,9 @@ is. PDR's run time varies a great deal between runs of the same task, because
 it gives up on an output after a time limit and retries it later. Bank 1 of
 Rev A with the same files, run with three other proofs, took 98 s. A second
 run of banks 0 to 2 of Rev A with the three properties folded into one
-assertion also ran out at 900 s.
+assertion also ran out at 900 s. A third run of the same three banks with a
+limit of 3,300 s, outside the target, proved bank 2 in 139 s, and banks 0
+and 1 ran out.
 
 ``make model-queue-faults`` failed as required on both revisions, on the
 bound's own assertions: Rev A at step 141 after 312 s, Rev B at step 140

@@ -238,7 +238,8 @@ enable flops and the register file's read data left free:
 
 The same properties now stand as ``make model-queue`` (Protocol models, "Merge-queue bound").
 In its one full run Rev B proved in every bank and Rev A in bank 3, while Rev A's banks 0 to 2
-ran out at 900 s, so the committed check has not yet repeated the scratch proof of bank 1.
+ran out at 900 s. A run with a limit of 3,300 s proved bank 2 in 139 s, and banks 0 and 1 ran
+out again, so the committed check has not yet repeated the scratch proof of bank 1.
 
 For mutant 107 a one-bank model of the Rev A queue with the mutation kept every increment at
 59 or below (proved in 5.7 min), and the mutant took an increment past 35 at step 14, so it does
