@@ -92,6 +92,9 @@ five findings, each with its reason (`runs/records/rtl_freeze.rst`).
   (r33) against the project's 47 ps. The trim only delays early flops and
   found no further swap. Sign-off's own clock checks (clock slew, port skew)
   pass. r28 passed this bar (43.0 and 46.1 ps).
+- The merge-queue bound (`make model-queue`) proves on Rev B in every bank
+  and on Rev A in banks 2 and 3 only. Rev A's banks 0 and 1 ran out at 900 s
+  and at 3,300 s, so `make model` fails. Its seeded fault fails as required.
 - The retry in the top's closing repair (`flow/vdi_top/closing/eco.tcl`)
   also routes afresh the clock nets of the cells round the failing pin. In
   r33 it left 28 markers that the second round cleared. It should leave
