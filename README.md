@@ -30,8 +30,8 @@ repair tries its incremental detailed route again when it stops on a pin
 with no access point (top route record, r33). The hand-off views of both
 revisions (`make handoff`, `make handoff-revb`) and the project's own checks
 (`make checks`, `check-floorplan`, `check-bad`, `check-floorplan-bad`,
-`check-spares-bad`, `clock-tree-bad`) were run on r33. CI passed in 402 s on
-commit `c4d7e2c` (fresh clone, empty HOME).
+`check-spares-bad`, `clock-tree-bad`) were run on r33. CI passed in 408 s on
+commit `a520d4e` (fresh clone, empty HOME).
 
 - Rev A: both partitions are signed off (`signoff run` whole with
   `--record`: SIGNOFF PASS, slice `slice_route_r13` and `slice_route_r13b`,
